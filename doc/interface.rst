@@ -1,0 +1,265 @@
+Interface of the spmv_tile
+==========================
+
+The tile exchanges data over three valid/ready streams on ``clk`` (weights
+in from the west, vector elements in from the north, running sums out to the
+east) and is configured over an 8-bit ring on ``ring_clk``. This document
+gives what is seen at each port and ring register, fully enough to verify the
+tile from its pins. The parameter ``ROWS`` (6 to 8) sets the number of PE rows.
+
+Ports
+-----
+
+================== ===== ====== ========= =============================================
+Port               Dir   Width  Clock     Use
+================== ===== ====== ========= =============================================
+``clk``            in    1      clock     core clock, 0.909 ns
+``rst_n``          in    1      async     core reset, active low
+``ring_clk``       in    1      clock     ring clock, 4.0 ns, asynchronous to ``clk``
+``ring_rst_n``     in    1      async     ring reset, active low
+``wt_valid``       in    1      clk       weight beat valid
+``wt_ready``       out   1      clk       weight beat accepted when high with valid
+``wt_data``        in    256    clk       weight beat
+``vec_valid``      in    1      clk       vector beat valid
+``vec_ready``      out   1      clk       vector beat accepted when high with valid
+``vec_data``       in    68     clk       four tagged elements
+``sum_valid``      out   1      clk       sum beat valid
+``sum_ready``      in    1      clk       sum beat taken when high with valid
+``sum_data``       out   256    clk       ``ROWS`` totals of one partition
+``ring_in_valid``  in    1      ring_clk  ring byte valid
+``ring_in_data``   in    8      ring_clk  ring byte
+``ring_out_valid`` out   1      ring_clk  ring byte valid
+``ring_out_data``  out   8      ring_clk  ring byte
+``test_mode``      in    1      static    1 in scan shift and capture
+``scan_en``        in    1      clk       scan shift enable
+``scan_in``        in    16     clk       scan chain inputs
+``scan_out``       out   16     clk       scan chain outputs
+================== ===== ====== ========= =============================================
+
+Every stream follows the usual rule: a beat is transferred in each cycle in
+which valid and ready are both high at a rising edge of ``clk``. Valid, once
+raised, is held with its data until the beat is transferred. Ready may rise
+or fall in any cycle, on ``wt_ready`` and ``vec_ready`` as on ``sum_ready``.
+Every port bit is driven from, or captured into, a register with no logic
+between pin and register.
+
+Beats
+-----
+
+Weights
+   A block takes two beats. Beat 0 holds rows 0 to 3 and beat 1 rows 4 to 7,
+   64 bits a row (row ``r`` of the beat in bits ``64(r mod 4)+63 .. 64(r mod 4)``).
+   A row word holds four 16-bit entries, column 0 in the low bits, each
+   ``{value[7:0], index[7:0]}`` with the index in the low byte. An entry whose
+   value is zero is empty. Rows at or beyond ``ROWS`` are ignored.
+
+   The beats of a job come in the order of its passes, then partitions, then
+   blocks: pass ``p``, partition ``o``, block ``k`` is block
+   ``o * BLOCKS + k`` of pass ``p``.
+
+Vector elements
+   A beat holds four lanes, lane 0 in bits 16..0. A lane element is
+   ``{eog, index[7:0], value[7:0]}`` with ``value`` in the low bits. Lane
+   ``k`` carries one group a block, ended by its element with ``eog`` set.
+   After its ``eog`` a lane carries padding until every lane of the block has
+   ended its group. The block's last beat is the one in which the last lane
+   ends. Padding is ignored. A job's vector stream is exactly
+   ``VECTOR_BEATS`` beats long and holds the groups of all its blocks in
+   order (passes, partitions, blocks).
+
+Sums
+   When a partition is complete its ``ROWS`` signed 32-bit totals leave as
+   one beat, row ``r`` in bits ``32r+31 .. 32r``. Bits for rows at or beyond
+   ``ROWS`` are zero. Beats leave in partition order.
+
+Arithmetic
+----------
+
+Values and vector elements are signed 8-bit. Products are signed 16-bit and
+totals are signed 32-bit, wrapping on overflow. For partition ``o`` the total
+of row ``r`` is the sum, over every pass and every block of that partition, of
+``value * x`` for each PE entry of row ``r`` whose index appears in the group
+of its column. Column ``c`` receives the group of the lane that ``XBAR``
+selects for it. An entry that is empty, or whose index is absent from its
+column's group, contributes zero. When an index appears more than once in one
+group, the first element with that index is used and ``ERR_DUP_INDEX`` is set.
+
+Ring
+----
+
+Packets
+~~~~~~~
+
+A packet is a burst of exactly five consecutive valid bytes, preceded and
+followed by at least one idle cycle (``ring_in_valid`` low).
+
+===== ============ ===============================================
+Byte  Field        Meaning
+===== ============ ===============================================
+0     command      bit 7 ``RESPONSE``, bit 6 ``WRITE``, bits 5..0 zero
+1     hop count    tiles still to pass before the target
+2     address      register address
+3     data low     data bits 7..0
+4     data high    data bits 15..8
+===== ============ ===============================================
+
+A node parses only from the first valid byte after an idle cycle, and after
+its reset it waits for an idle cycle before it parses. A burst of any other
+length is dropped. A well-formed packet is handled as follows:
+
+============================== ==============================================
+Packet                         Outcome
+============================== ==============================================
+``RESPONSE`` set               forwarded unchanged, whatever its hop count
+hop count not zero             forwarded with the hop count decremented
+hop count zero, ``WRITE`` set  the register is written, nothing is forwarded
+hop count zero, read           forwarded with ``RESPONSE`` set, hop count zero
+                               and the register's value in the data bytes
+============================== ==============================================
+
+A node forwards a packet as five consecutive valid bytes followed by an idle
+cycle, starting a fixed number of ``ring_clk`` cycles after the packet's last
+byte arrived. Packets sent with one idle cycle between them are all
+forwarded. A read of an address that is not listed returns zero, and a write
+to it is ignored.
+
+Registers
+~~~~~~~~~
+
+All registers are 16 bits wide, and unused bits read zero.
+
+======= =================== ====== ================================================
+Address Name                Access Content
+======= =================== ====== ================================================
+0x00    ``ID``              R      ``0x5300 + ROWS``
+0x01    ``CONTROL``         W      request: 0x01 ``START``, 0x02 ``BIST_START``,
+                                   0x04 ``CLEAR``, other values ignored, reads 0
+0x02    ``STATUS``          R      see below
+0x03    ``PASSES``          RW     bits 7..0, 1 to 255
+0x04    ``OUTPUTS``         RW     bits 7..0, 1 to 128
+0x05    ``BLOCKS``          RW     bits 7..0, 1 to 128, with ``OUTPUTS * BLOCKS`` at most 128
+0x06    ``VECTOR_BEATS_LO`` RW     bits 15..0 of the vector stream length in beats
+0x07    ``VECTOR_BEATS_HI`` RW     bits 19..16 in bits 3..0
+0x08    ``XBAR``            RW     lane for column ``c`` in bits ``2c+1 .. 2c``
+0x09    ``BIST_RESULT_LO``  R      fail bits of macros 0 to 15
+0x0A    ``BIST_RESULT_HI``  R      fail bits of macros 16 to 23 in bits 7..0
+======= =================== ====== ================================================
+
+Job registers (0x03 to 0x08) reset to zero. A write to them, or to
+``CONTROL``, while a request is in flight is ignored and sets
+``ERR_WRITE_BUSY``.
+
+STATUS
+~~~~~~
+
+==== ===================== ===================================================
+Bit  Name                  Set when
+==== ===================== ===================================================
+0    ``BUSY``              a request is in flight, or a job runs or is pending
+1    ``DONE``              the last accepted job has sent its last total and no
+                           job is pending, cleared when a ``START`` is accepted
+2    ``PENDING``           a job waits behind the running one
+3    ``BIST_BUSY``         a BIST run is in progress
+4    ``BIST_DONE``         a BIST run has ended and its results are valid,
+                           cleared when a ``BIST_START`` is accepted
+5    ``BIST_FAIL``         some macro failed in the last BIST run
+6    ``CORE_RESET``        the core is in reset
+8    ``ERR_GROUP_LONG``    a lane carried more than 16 elements in one group
+9    ``ERR_DUP_INDEX``     a PE saw its index twice in one group
+10   ``ERR_FRAMING``       a job's vector stream did not hold exactly its blocks
+11   ``ERR_START_REFUSED`` a ``START`` was refused
+12   ``ERR_BIST_REFUSED``  a ``BIST_START`` was refused
+13   ``ERR_WRITE_BUSY``    a register write was ignored during a request
+==== ===================== ===================================================
+
+Bits 8 to 10 are kept in the core: a core reset and ``CLEAR`` clear them.
+Bits 11 to 13 are kept in the ring node: a ring reset and ``CLEAR`` clear them.
+
+Requests
+--------
+
+A write to ``CONTROL`` makes a request, which crosses to ``clk`` and is
+reported busy until the core has answered it and that answer has reached the
+ring domain. While a request is in flight, ``STATUS.BUSY`` is high and
+``DONE`` reads zero.
+
+============== ===============================================================
+Request        Outcome
+============== ===============================================================
+``START``      Accepted when no job is pending, no BIST run is in progress,
+               the core is out of reset and the sizes are legal: the job
+               registers are copied into the core's pending job, which starts
+               when the running job ends (at once if none runs). Otherwise
+               refused: nothing changes and ``ERR_START_REFUSED`` is set.
+``BIST_START`` Accepted when no job runs or is pending, no BIST run is in
+               progress and the core is out of reset. Otherwise refused and
+               ``ERR_BIST_REFUSED`` is set.
+``CLEAR``      Clears the error bits 8 to 13. Never refused while the core is
+               out of reset.
+============== ===============================================================
+
+Job outcome
+-----------
+
+A job runs its passes, each pass its partitions, each partition its blocks.
+The first block of each partition in the first pass writes the partition's
+total, and every other block adds to it. After the last block of each
+partition in the last pass the partition's totals leave on the east port. A
+job ends when its last total has been transferred on the east port.
+
+The west port accepts exactly ``2 * OUTPUTS * BLOCKS * PASSES`` beats for each
+job and the north port exactly ``VECTOR_BEATS`` beats, first for the running
+job and then for the pending one. Neither accepts a beat while no job is
+running or pending, while a BIST run is in progress, or while the core is in
+reset, or when its store has no free bank.
+
+Errors never hang the tile:
+
+* A lane that carries 16 elements without ``eog`` ends its group with the
+  sixteenth and sets ``ERR_GROUP_LONG``. Its further elements belong to the
+  next block.
+* At the last beat of a job's vector stream, every lane that has not ended
+  its group ends it there. If that, or fewer blocks than the job holds, sets
+  ``ERR_FRAMING``, each missing block runs with empty groups (its products are
+  zero), all of its weight beats are still taken, and every total is sent.
+* If the vector stream forms all of the job's blocks before its last beat, the
+  remaining beats are accepted and dropped, and ``ERR_FRAMING`` is set.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and are
+synchronised into their own domains. Each domain can be reset while the other
+runs.
+
+Core reset
+   Empties the banks, FIFOs, array and accumulator, drops the running and the
+   pending job and any BIST run, clears ``DONE``, the BIST results and error
+   bits 8 to 10, and holds ``wt_ready``, ``vec_ready`` and ``sum_valid`` low.
+   The ring node keeps forwarding packets, and ``STATUS`` reads
+   ``CORE_RESET``. A request made while the core is in reset is refused.
+
+Ring reset
+   Clears the ring node, its registers and bits 11 to 13, and drops packets
+   in flight. ``ring_out_valid`` stays low. The core finishes the running and
+   the pending job with the configuration that it copied at ``START``, and a
+   BIST run goes on. Its results are read after the ring reset ends.
+
+BIST
+----
+
+``BIST_START`` runs March C- on every macro: weight bank 0, then weight bank
+1, then the vector and running-sum macros, at most eight macros at once. While
+it runs, ``wt_ready`` and ``vec_ready`` stay low. When it ends every bank and
+FIFO is empty, as after a core reset, and the result of each macro is held
+until the next ``BIST_START`` or core reset.
+
+====== ==================================================
+Macro  Content
+====== ==================================================
+0-15   weight macro of row ``r``, bank ``b``: index ``2r+b``
+16-19  vector macros: bank 0 low and high, bank 1 low and high
+20-23  running-sum macro ``m`` (rows ``2m`` and ``2m+1``)
+====== ==================================================
+
+Results of macros that ``ROWS`` leaves out read zero.

@@ -1,0 +1,341 @@
+import random
+from dataclasses import dataclass, field
+
+MASK32 = (1 << 32) - 1
+GROUP_LIMIT = 16
+LANES = 4
+COLUMNS = 4
+MAX_ROWS = 8
+
+ERR_GROUP_LONG = 1 << 8
+ERR_DUP_INDEX = 1 << 9
+ERR_FRAMING = 1 << 10
+ERR_START_REFUSED = 1 << 11
+ERR_BIST_REFUSED = 1 << 12
+ERR_WRITE_BUSY = 1 << 13
+
+BUSY = 1 << 0
+DONE = 1 << 1
+PENDING = 1 << 2
+BIST_BUSY = 1 << 3
+BIST_DONE = 1 << 4
+BIST_FAIL = 1 << 5
+CORE_RESET = 1 << 6
+
+
+def signed8(value):
+    value &= 0xFF
+    return value - 256 if value & 0x80 else value
+
+
+def to_signed32(value):
+    value &= MASK32
+    return value - (1 << 32) if value & (1 << 31) else value
+
+
+@dataclass
+class Job:
+    passes: int
+    outputs: int
+    blocks: int
+    xbar: int
+    weights: list
+    vectors: list
+    vector_beats: int = None
+    note: str = ""
+
+    def __post_init__(self):
+        if self.vector_beats is None:
+            self.vector_beats = len(self.vectors)
+
+    @property
+    def total_blocks(self):
+        return self.passes * self.outputs * self.blocks
+
+    def lane_of(self, column):
+        return (self.xbar >> (2 * column)) & 3
+
+    def legal(self):
+        return (1 <= self.passes <= 255 and 1 <= self.outputs <= 128 and 1 <= self.blocks <= 128
+                and self.outputs * self.blocks <= 128)
+
+
+@dataclass
+class Result:
+    sums: list
+    totals: list
+    errors: int
+    groups: list = field(default_factory=list)
+    dup_views: dict = field(default_factory=dict)
+
+
+# beat encoding
+
+def encode_weight_block(entries):
+    """entries[r][c] = (value, index) for 8 rows; returns the block's two beats."""
+    beats = [0, 0]
+    for r in range(MAX_ROWS):
+        word = 0
+        for c in range(COLUMNS):
+            value, index = entries[r][c]
+            word |= (((value & 0xFF) << 8) | (index & 0xFF)) << (16 * c)
+        beats[r // 4] |= word << (64 * (r % 4))
+    return beats
+
+
+def decode_weight_block(beat0, beat1):
+    entries = []
+    for r in range(MAX_ROWS):
+        beat = beat0 if r < 4 else beat1
+        word = (beat >> (64 * (r % 4))) & ((1 << 64) - 1)
+        row = []
+        for c in range(COLUMNS):
+            entry = (word >> (16 * c)) & 0xFFFF
+            row.append((signed8(entry >> 8), entry & 0xFF))
+        entries.append(row)
+    return entries
+
+
+def lane_element(eog, index, value):
+    return ((eog & 1) << 16) | ((index & 0xFF) << 8) | (value & 0xFF)
+
+
+def vector_beat(elements):
+    beat = 0
+    for k, element in enumerate(elements):
+        beat |= element << (17 * k)
+    return beat
+
+
+def split_vector_beat(beat):
+    elements = []
+    for k in range(LANES):
+        element = (beat >> (17 * k)) & 0x1FFFF
+        elements.append((element >> 16, (element >> 8) & 0xFF, signed8(element)))
+    return elements
+
+
+def frame_groups(blocks, padding="random", rng=None, drop_eog=()):
+    """blocks[j][k] = list of (index, value) for lane k; returns the beats of the stream.
+
+    A lane whose group is longer than GROUP_LIMIT is sent without its eog, as the
+    DMA would send a group that it failed to split. drop_eog lists (block, lane)
+    whose eog bit is cleared."""
+    rng = rng or random.Random(0)
+    beats = []
+    for j, groups in enumerate(blocks):
+        length = max(len(group) for group in groups)
+        for t in range(length):
+            elements = []
+            for k in range(LANES):
+                group = groups[k]
+                if t < len(group):
+                    index, value = group[t]
+                    eog = int(t == len(group) - 1 and (j, k) not in drop_eog)
+                    elements.append(lane_element(eog, index, value))
+                elif padding == "random":
+                    elements.append(rng.getrandbits(17))
+                else:
+                    elements.append(0)
+            beats.append(vector_beat(elements))
+    return beats
+
+
+def sum_beat(totals, rows):
+    beat = 0
+    for r in range(rows):
+        beat |= (totals[r] & MASK32) << (32 * r)
+    return beat
+
+
+# vector stream framing
+
+def form_blocks(job):
+    """Cuts the job's vector stream into blocks of four lane groups."""
+    errors = 0
+    formed = []
+    current = [[] for _ in range(LANES)]
+    ended = [False] * LANES
+    total = job.total_blocks
+    beats = job.vectors[:job.vector_beats]
+    for t, beat in enumerate(beats):
+        if len(formed) == total:
+            errors |= ERR_FRAMING
+            continue
+        for k, (eog, index, value) in enumerate(split_vector_beat(beat)):
+            if ended[k]:
+                continue
+            current[k].append((index, value))
+            if eog:
+                ended[k] = True
+            elif len(current[k]) == GROUP_LIMIT:
+                ended[k] = True
+                errors |= ERR_GROUP_LONG
+        if t == len(beats) - 1 and not all(ended):
+            errors |= ERR_FRAMING
+            ended = [True] * LANES
+        if all(ended):
+            formed.append(current)
+            current = [[] for _ in range(LANES)]
+            ended = [False] * LANES
+    if len(formed) < total:
+        errors |= ERR_FRAMING
+        formed.extend([[[] for _ in range(LANES)] for _ in range(total - len(formed))])
+    return formed, errors
+
+
+# the job
+
+def first_match(group, index):
+    for element_index, value in group:
+        if element_index == index:
+            return value
+    return None
+
+
+def count_index(group, index):
+    return sum(1 for element_index, _ in group if element_index == index)
+
+
+def run_job(job, rows=MAX_ROWS):
+    if len(job.weights) != 2 * job.total_blocks:
+        raise ValueError("weight stream length disagrees with the job")
+    formed, errors = form_blocks(job)
+    views = {"any_group": False, "selected_group": False}
+    for r_limit in (6, 8):
+        views[f"pe_full_{r_limit}"] = False
+        views[f"pe_all_{r_limit}"] = False
+
+    blocks_per_pass = job.outputs * job.blocks
+    running = [[0] * MAX_ROWS for _ in range(job.outputs)]
+    sums = []
+    sequence = 0
+    for p in range(job.passes):
+        for o in range(job.outputs):
+            for k in range(job.blocks):
+                position = p * blocks_per_pass + o * job.blocks + k
+                entries = decode_weight_block(job.weights[2 * position], job.weights[2 * position + 1])
+                groups = formed[sequence]
+                sequence += 1
+
+                for group in groups:
+                    if any(count_index(group, index) > 1 for index, _ in group):
+                        views["any_group"] = True
+                for c in range(COLUMNS):
+                    group = groups[job.lane_of(c)]
+                    if any(count_index(group, index) > 1 for index, _ in group):
+                        views["selected_group"] = True
+
+                block_sum = [0] * MAX_ROWS
+                for r in range(MAX_ROWS):
+                    for c in range(COLUMNS):
+                        value, index = entries[r][c]
+                        group = groups[job.lane_of(c)]
+                        seen = count_index(group, index)
+                        for r_limit in (6, 8):
+                            if r < r_limit and seen > 1:
+                                views[f"pe_all_{r_limit}"] = True
+                                if value != 0:
+                                    views[f"pe_full_{r_limit}"] = True
+                        if r >= rows or value == 0:
+                            continue
+                        x = first_match(group, index)
+                        if x is None:
+                            continue
+                        if seen > 1:
+                            errors |= ERR_DUP_INDEX
+                        block_sum[r] += value * x
+
+                # first block of a partition in the first pass writes, every other adds
+                for r in range(MAX_ROWS):
+                    if p == 0 and k == 0:
+                        running[o][r] = block_sum[r] & MASK32
+                    else:
+                        running[o][r] = (running[o][r] + block_sum[r]) & MASK32
+
+                if p == job.passes - 1 and k == job.blocks - 1:
+                    sums.append(sum_beat(running[o], rows))
+
+    totals = [[to_signed32(running[o][r]) for r in range(rows)] for o in range(job.outputs)]
+    return Result(sums=sums, totals=totals, errors=errors, groups=formed, dup_views=views)
+
+
+def dup_flag_settled(result):
+    """True when every reading of the duplicate-index rule gives the same flag."""
+    values = set(result.dup_views.values())
+    values.add(bool(result.errors & ERR_DUP_INDEX))
+    return len(values) == 1
+
+
+# requests and status
+
+class Tile:
+    """Request rules and the STATUS word as seen from the ring."""
+
+    def __init__(self):
+        self.core_reset = False
+        self.running = None
+        self.pending = None
+        self.bist_busy = False
+        self.bist_done = False
+        self.bist_fail = False
+        self.done = False
+        self.errors = 0
+
+    def start(self, job):
+        if self.pending is not None or self.bist_busy or self.core_reset or not job.legal():
+            self.errors |= ERR_START_REFUSED
+            return False
+        self.done = False
+        if self.running is None:
+            self.running = job
+        else:
+            self.pending = job
+        return True
+
+    def bist_start(self):
+        if self.running is not None or self.pending is not None or self.bist_busy or self.core_reset:
+            self.errors |= ERR_BIST_REFUSED
+            return False
+        self.bist_busy = True
+        self.bist_done = False
+        return True
+
+    def bist_end(self, fail):
+        self.bist_busy = False
+        self.bist_done = True
+        self.bist_fail = fail
+
+    def job_end(self, rows=MAX_ROWS):
+        result = run_job(self.running, rows)
+        self.errors |= result.errors
+        self.running, self.pending = self.pending, None
+        self.done = self.running is None
+        return result
+
+    def clear(self):
+        if not self.core_reset:
+            self.errors = 0
+
+    def reset_core(self):
+        self.running = None
+        self.pending = None
+        self.bist_busy = False
+        self.bist_done = False
+        self.bist_fail = False
+        self.done = False
+        self.errors &= ~(ERR_GROUP_LONG | ERR_DUP_INDEX | ERR_FRAMING)
+
+    def reset_ring(self):
+        self.errors &= ~(ERR_START_REFUSED | ERR_BIST_REFUSED | ERR_WRITE_BUSY)
+
+    def status(self):
+        word = self.errors
+        word |= BUSY if (self.running is not None or self.pending is not None) else 0
+        word |= DONE if self.done else 0
+        word |= PENDING if self.pending is not None else 0
+        word |= BIST_BUSY if self.bist_busy else 0
+        word |= BIST_DONE if self.bist_done else 0
+        word |= BIST_FAIL if self.bist_fail else 0
+        word |= CORE_RESET if self.core_reset else 0
+        return word

@@ -1,0 +1,37 @@
+module fakeram7_256x34 (
+  output logic [34-1:0] rd_out,
+  input  logic [8-1:0] addr_in,
+  input  logic          we_in,
+  input  logic [34-1:0] wd_in,
+  input  logic          clk,
+  input  logic          ce_in
+);
+
+  logic [34-1:0] memory [0:256-1];
+  logic [34-1:0] stored;
+  string path;
+
+  initial path = $sformatf("%m");
+
+  // a write stores wd_in whole; a read updates rd_out on the edge and the
+  // output is undefined after a write, so nothing may rely on it
+  always_comb begin
+    stored = wd_in;
+    if (sram_fault::selects(path)) begin
+      stored[sram_fault::stuck_bit] = sram_fault::stuck_value;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= stored;
+        rd_out <= 'x;
+      end
+      else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule
