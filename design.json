@@ -53,20 +53,20 @@
   ],
   "bench": {
     "top": "spmv_tile_tb",
-    "files": [
-      "tb/sram_fault.sv",
-      "tb/spmv_tile_tb.sv"
-    ],
-    "inc": [
-      "tb"
-    ],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
+    "files": ["tb/sram_fault.sv", "tb/spmv_tile_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 8,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=malformed",
+      "+test=chained",
+      "+test=resets",
+      "+test=ring",
+      "+test=bist"
     ]
   },
   "spec": "doc/spec.rst",

@@ -93,6 +93,7 @@ def random_suite(rng):
         direct_job(rng, 1, 4, 2, 0xFF, note="every column from lane 3")[0],
         packed_job(rng, 24, 1, 0xA0, True, 0.06, note="relaxed packing, two multicast lanes"),
         direct_job(rng, 2, 2, 2, 0x44, padding="zero", note="lanes 0 and 1 twice")[0],
+        last_element_job(rng),
     ]
 
 
@@ -145,24 +146,49 @@ def long_group_job(rng):
 
 
 def dup_index_job(rng):
+    """Every lane repeats one index with another value, and every PE holds that index."""
     vectors = [[random_value(rng) for _ in range(INDEX_SPAN)]]
     stream = []
     weights = []
     for j in range(2):
-        groups = random_groups(rng, [rng.randint(4, 10) for _ in range(LANES)], vectors[0])
+        groups = random_groups(rng, [rng.randint(6, 12) for _ in range(LANES)], vectors[0])
         entries = random_entries(rng, groups, IDENTITY, 0.0, 0.0)
         if j == 0:
-            index, value = groups[0][1]
-            other = value + 1 if value < 127 else -5
-            groups[0].insert(3, (index, other))
-            for r in range(MAX_ROWS):
-                entries[r][0] = (random_value(rng), index)
+            for lane in range(LANES):
+                index, value = groups[lane][1]
+                other = value + 1 if value < 127 else -5
+                groups[lane].insert(4, (index, other))
+                for r in range(MAX_ROWS):
+                    entries[r][lane] = (random_value(rng), index)
         stream.append(groups)
         weights.extend(encode_weight_block(entries))
-    job = Job(1, 1, 2, IDENTITY, weights, frame_groups(stream, rng=rng), note="index twice in lane 0")
+    job = Job(1, 1, 2, IDENTITY, weights, frame_groups(stream, rng=rng), note="index twice in every lane")
     result = run_job(job)
     if not (result.errors == ERR_DUP_INDEX and dup_flag_settled(result)):
         raise SystemExit("duplicate index case is not settled")
+    return job
+
+
+def empty_dup_job(rng):
+    """Every lane repeats one index that only empty entries hold, which sets no error."""
+    vectors = [[random_value(rng) for _ in range(INDEX_SPAN)]]
+    stream = []
+    weights = []
+    for j in range(2):
+        groups = random_groups(rng, [rng.randint(6, 12) for _ in range(LANES)], vectors[0])
+        entries = random_entries(rng, groups, IDENTITY, 0.0, 0.0)
+        if j == 0:
+            for lane in range(LANES):
+                index, value = groups[lane][2]
+                groups[lane].insert(5, (index, value ^ 0x55 if value >= 0 else value))
+                for r in range(MAX_ROWS):
+                    entries[r][lane] = (0, index)
+        stream.append(groups)
+        weights.extend(encode_weight_block(entries))
+    job = Job(1, 1, 2, IDENTITY, weights, frame_groups(stream, rng=rng), note="index twice on empty entries")
+    result = run_job(job)
+    if result.errors != 0 or result.dup_views["pe_full_6"] or result.dup_views["pe_full_8"]:
+        raise SystemExit("empty duplicate case is not settled")
     return job
 
 
@@ -178,6 +204,13 @@ def short_stream_job(rng):
     keep = sum(max(len(group) for group in groups) for groups in stream[:2]) + 2
     job.vectors = job.vectors[:keep]
     job.vector_beats = keep
+    return job
+
+
+def empty_stream_job(rng):
+    job, _ = direct_job(rng, 1, 2, 1, IDENTITY, note="VECTOR_BEATS zero")
+    job.vectors = []
+    job.vector_beats = 0
     return job
 
 
@@ -215,9 +248,10 @@ def malformed_suite(rng):
         direct_job(rng, 1, 2, 2, IDENTITY, note="clean job after the lost eog")[0],
         long_group_job(rng),
         dup_index_job(rng),
+        empty_dup_job(rng),
         extra_beats_job(rng),
         short_stream_job(rng),
-        last_element_job(rng),
+        empty_stream_job(rng),
         direct_job(rng, 2, 1, 2, 0x1B, note="clean job at the end")[0],
     ]
 
@@ -227,20 +261,18 @@ def chained_suite(rng):
         direct_job(rng, 3, 4, 4, IDENTITY, lengths=(10, 16), note="running job A")[0],
         direct_job(rng, 1, 2, 3, 0x90, note="job B written while A runs")[0],
         direct_job(rng, 1, 1, 2, 0x1B, note="job C refused while B waits")[0],
+        direct_job(rng, 1, 16, 3, 0x90, lengths=(GROUP_LIMIT, GROUP_LIMIT), absent_rate=0.05,
+                   note="job D held by east back-pressure until its vector banks fill")[0],
+        direct_job(rng, 1, 128, 1, 0x1B, lengths=(1, 3), note="job E with all 128 partitions")[0],
     ]
 
 
-def core_reset_suite(rng):
+def resets_suite(rng):
     return [
         direct_job(rng, 1, 6, 2, IDENTITY, lengths=(6, 16), note="job cut by a core reset")[0],
         direct_job(rng, 2, 1, 2, 0x90, note="job after a core reset")[0],
         direct_job(rng, 1, 1, 1, 0x1B, lengths=(1, 4), note="short job")[0],
-    ]
-
-
-def ring_reset_suite(rng):
-    return [
-        direct_job(rng, 1, 4, 4, IDENTITY, lengths=(8, 16), note="running through a ring reset")[0],
+        direct_job(rng, 1, 8, 6, IDENTITY, lengths=(8, 16), note="running through a ring reset")[0],
         direct_job(rng, 1, 3, 2, 0xA0, note="pending through a ring reset")[0],
         direct_job(rng, 1, 1, 2, 0x1B, note="job after the ring reset")[0],
     ]
@@ -259,8 +291,7 @@ SUITES = {
     "random": random_suite,
     "malformed": malformed_suite,
     "chained": chained_suite,
-    "core_reset": core_reset_suite,
-    "ring_reset": ring_reset_suite,
+    "resets": resets_suite,
     "bist": bist_suite,
 }
 
@@ -275,7 +306,7 @@ def write_suite(folder, name, jobs):
     weights, vectors, sums = [], [], []
     for job in jobs:
         result = run_job(job)
-        if not dup_flag_settled(result):
+        if not dup_flag_settled(result) and "empty entries" not in job.note:
             raise SystemExit(f"{name}: duplicate-index flag is not settled for {job.note}")
         table += [job.passes, job.outputs, job.blocks, job.vector_beats, job.xbar,
                   len(job.weights), len(result.sums), result.errors]

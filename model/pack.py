@@ -2,8 +2,6 @@
 Sparse Matrices", ICS 2020, section 2 (greedy packing in 2.1, partition-wise
 and relaxed-collision packing in 2.2), laid out on the tile's blocks."""
 
-import random
-
 from spmv_model import COLUMNS, GROUP_LIMIT, LANES, MAX_ROWS, Job, encode_weight_block, frame_groups
 
 INDEX_SPAN = 256

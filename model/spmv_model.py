@@ -10,17 +10,6 @@ MAX_ROWS = 8
 ERR_GROUP_LONG = 1 << 8
 ERR_DUP_INDEX = 1 << 9
 ERR_FRAMING = 1 << 10
-ERR_START_REFUSED = 1 << 11
-ERR_BIST_REFUSED = 1 << 12
-ERR_WRITE_BUSY = 1 << 13
-
-BUSY = 1 << 0
-DONE = 1 << 1
-PENDING = 1 << 2
-BIST_BUSY = 1 << 3
-BIST_DONE = 1 << 4
-BIST_FAIL = 1 << 5
-CORE_RESET = 1 << 6
 
 
 def signed8(value):
@@ -54,10 +43,6 @@ class Job:
 
     def lane_of(self, column):
         return (self.xbar >> (2 * column)) & 3
-
-    def legal(self):
-        return (1 <= self.passes <= 255 and 1 <= self.outputs <= 128 and 1 <= self.blocks <= 128
-                and self.outputs * self.blocks <= 128)
 
 
 @dataclass
@@ -118,9 +103,8 @@ def split_vector_beat(beat):
 def frame_groups(blocks, padding="random", rng=None, drop_eog=()):
     """blocks[j][k] = list of (index, value) for lane k; returns the beats of the stream.
 
-    A lane whose group is longer than GROUP_LIMIT is sent without its eog, as the
-    DMA would send a group that it failed to split. drop_eog lists (block, lane)
-    whose eog bit is cleared."""
+    Lanes that end early carry random or zero padding. drop_eog lists the
+    (block, lane) pairs whose last element is sent without its eog bit."""
     rng = rng or random.Random(0)
     beats = []
     for j, groups in enumerate(blocks):
@@ -265,77 +249,3 @@ def dup_flag_settled(result):
     values = set(result.dup_views.values())
     values.add(bool(result.errors & ERR_DUP_INDEX))
     return len(values) == 1
-
-
-# requests and status
-
-class Tile:
-    """Request rules and the STATUS word as seen from the ring."""
-
-    def __init__(self):
-        self.core_reset = False
-        self.running = None
-        self.pending = None
-        self.bist_busy = False
-        self.bist_done = False
-        self.bist_fail = False
-        self.done = False
-        self.errors = 0
-
-    def start(self, job):
-        if self.pending is not None or self.bist_busy or self.core_reset or not job.legal():
-            self.errors |= ERR_START_REFUSED
-            return False
-        self.done = False
-        if self.running is None:
-            self.running = job
-        else:
-            self.pending = job
-        return True
-
-    def bist_start(self):
-        if self.running is not None or self.pending is not None or self.bist_busy or self.core_reset:
-            self.errors |= ERR_BIST_REFUSED
-            return False
-        self.bist_busy = True
-        self.bist_done = False
-        return True
-
-    def bist_end(self, fail):
-        self.bist_busy = False
-        self.bist_done = True
-        self.bist_fail = fail
-
-    def job_end(self, rows=MAX_ROWS):
-        result = run_job(self.running, rows)
-        self.errors |= result.errors
-        self.running, self.pending = self.pending, None
-        self.done = self.running is None
-        return result
-
-    def clear(self):
-        if not self.core_reset:
-            self.errors = 0
-
-    def reset_core(self):
-        self.running = None
-        self.pending = None
-        self.bist_busy = False
-        self.bist_done = False
-        self.bist_fail = False
-        self.done = False
-        self.errors &= ~(ERR_GROUP_LONG | ERR_DUP_INDEX | ERR_FRAMING)
-
-    def reset_ring(self):
-        self.errors &= ~(ERR_START_REFUSED | ERR_BIST_REFUSED | ERR_WRITE_BUSY)
-
-    def status(self):
-        word = self.errors
-        word |= BUSY if (self.running is not None or self.pending is not None) else 0
-        word |= DONE if self.done else 0
-        word |= PENDING if self.pending is not None else 0
-        word |= BIST_BUSY if self.bist_busy else 0
-        word |= BIST_DONE if self.bist_done else 0
-        word |= BIST_FAIL if self.bist_fail else 0
-        word |= CORE_RESET if self.core_reset else 0
-        return word

@@ -1,5 +1,5 @@
 module spmv_core #(
-  parameter int ROWS = 8,
+  parameter int ROWS = 6,
   parameter int SUMS = (ROWS + 1) / 2
 ) (
   input  logic                    clk,

@@ -1,5 +1,5 @@
 module sum_output #(
-  parameter int ROWS = 8
+  parameter int ROWS = 6
 ) (
   input  logic               clk,
   input  logic               rst_n,

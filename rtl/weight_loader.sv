@@ -1,5 +1,5 @@
 module weight_loader #(
-  parameter int ROWS = 8
+  parameter int ROWS = 6
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -212,6 +212,15 @@ module weight_loader #(
     end
     if (capture_valid) begin
       memory_wdata <= port_data;
+    end
+  end
+
+  // the array reads a bank only once the loader has filled it, so a
+  // single-port macro never sees a write and a read in one cycle
+  always_ff @(posedge clk) begin
+    if (!flush) begin
+      assert (!(capture_valid && fetch_request && write_bank == read_bank))
+        else $error("weight bank %0d written and read in one cycle", write_bank);
     end
   end
 

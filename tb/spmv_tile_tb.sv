@@ -1,8 +1,8 @@
 module spmv_tile_tb;
 
-  // planted fault for the ring run; the collar instance names decide the target
-  localparam string FAULT_TARGET = "u_weight_row3.u_bank1";
-  localparam int FAULT_MACRO = 7;
+  // the planted fault matches the collars of weight macro 2, vector macro 18 and running-sum macro 22
+  localparam string FAULT_TARGET = "[2].u_collar";
+  localparam logic [23:0] FAULT_MACROS = 24'h440004;
   localparam int FAULT_BIT = 21;
 
   localparam int MAX_JOBS = 16;
@@ -35,9 +35,6 @@ module spmv_tile_tb;
   localparam int CORE_RESET = 6;
   localparam logic [15:0] CORE_ERRORS = 16'h0700;
   localparam logic [15:0] RING_ERRORS = 16'h3800;
-  localparam logic [15:0] ERR_GROUP_LONG = 16'h0100;
-  localparam logic [15:0] ERR_DUP_INDEX = 16'h0200;
-  localparam logic [15:0] ERR_FRAMING = 16'h0400;
   localparam logic [15:0] ERR_START_REFUSED = 16'h0800;
   localparam logic [15:0] ERR_BIST_REFUSED = 16'h1000;
   localparam logic [15:0] ERR_WRITE_BUSY = 16'h2000;
@@ -116,6 +113,7 @@ module spmv_tile_tb;
   real clk_low_ns;
   int rows = 8;
   longint cycle = 0;
+  bit clock_held = 1'b0;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -136,7 +134,11 @@ module spmv_tile_tb;
     clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
     clk_low_ns = period_ns - clk_high_ns;
     forever begin
-      #(clk_low_ns) clk = 1'b1;
+      #(clk_low_ns);
+      if (clock_held) begin
+        wait (!clock_held);
+      end
+      clk = 1'b1;
       #(clk_high_ns) clk = 1'b0;
     end
   end
@@ -257,14 +259,12 @@ module spmv_tile_tb;
   int tag_count = 0;
   int tag_left [64];
   int tag_job [64];
-  longint tag_first_beat [64];
-  longint tag_done_cycle [64];
   longint sum_cycles[$];
+  realtime sum_times[$];
   int sum_tags[$];
   logic [15:0] core_errors_possible = '0;
   logic [15:0] core_errors_expected = '0;
   logic [15:0] ring_errors_possible = '0;
-  logic [15:0] bist_expected = '0;
   bit sum_held = 1'b0;
   logic [255:0] sum_held_data;
 
@@ -375,10 +375,10 @@ module spmv_tile_tb;
                          item.index - sum_base[tag_job[item.tag]], sum_data, wanted));
         end
         sum_cycles.push_back(cycle);
+        sum_times.push_back($realtime);
         sum_tags.push_back(item.tag);
         tag_left[item.tag]--;
         if (tag_left[item.tag] == 0) begin
-          tag_done_cycle[item.tag] = cycle;
           core_errors_expected |= job_errors(tag_job[item.tag]);
         end
       end
@@ -640,7 +640,6 @@ module spmv_tile_tb;
     tag_count++;
     tag_job[tag] = job;
     tag_left[tag] = job_sum_beats(job);
-    tag_first_beat[tag] = sum_cycles.size();
     weight_allowed += job_weight_beats(job);
     vector_allowed += job_vector_beats(job);
     for (int i = 0; i < job_sum_beats(job); i++) begin
@@ -655,9 +654,9 @@ module spmv_tile_tb;
     return tag;
   endfunction
 
-  // START with the job's registers already written; queued says its beats are offered already
+  // START with the job's registers already written, and queued set when its beats are offered already
   task automatic start_job(input int job, input outcome_t outcome, input bit queued = 1'b0,
-                           input bit read_after = 1'b0);
+                           input bit read_after = 1'b0, input int read_gap = 1);
     logic [15:0] status;
     if (outcome != REFUSE && !queued) begin
       queue_beats(job);
@@ -670,6 +669,7 @@ module spmv_tile_tb;
       void'(commit_job(job, outcome == EITHER));
     end
     if (read_after) begin
+      ring_idle(read_gap - 1);
       read_status(status);
       if (!status[BUSY] || status[DONE]) begin
         fail($sformatf("STATUS %h right after START, expected BUSY and no DONE", status));
@@ -683,7 +683,7 @@ module spmv_tile_tb;
     start_job(job, outcome);
   endtask
 
-  // settles a START whose outcome was left open; returns whether it was accepted
+  // settles a START whose outcome was left open
   task automatic settle_start(output bit accepted);
     logic [15:0] status;
     longint weights_before;
@@ -709,16 +709,31 @@ module spmv_tile_tb;
     tentative_tag = -1;
   endtask
 
+  task automatic wait_taken(input string what, input int timeout_cycles);
+    longint start;
+    start = cycle;
+    while (weight_accepted != weight_allowed || vector_accepted != vector_allowed) begin
+      @(posedge clk);
+      if (cycle - start > timeout_cycles) begin
+        fail($sformatf("%s: beats not taken after %0d cycles", what, timeout_cycles));
+      end
+    end
+  endtask
+
   task automatic wait_done(input string what, input int timeout_cycles);
     logic [15:0] status;
     longint start;
     start = cycle;
     forever begin
       read_status(status);
-      if (status[DONE]) begin
+      if (status[DONE] && status[BUSY]) begin
+        // BUSY and DONE cross on separate synchronizers and may disagree for a ring cycle
+        read_status(status);
         if (status[BUSY]) begin
           fail($sformatf("%s: STATUS %h shows DONE and BUSY", what, status));
         end
+      end
+      if (status[DONE]) begin
         if (weight_queue.size() != 0 || vector_queue.size() != 0) begin
           fail($sformatf("%s: DONE with %0d west and %0d north beats not taken", what, weight_queue.size(),
                          vector_queue.size()));
@@ -779,7 +794,6 @@ module spmv_tile_tb;
     tentative_tag = -1;
     core_errors_possible = '0;
     core_errors_expected = '0;
-    bist_expected = '0;
   endtask
 
   task automatic core_reset_off();
@@ -840,10 +854,10 @@ module spmv_tile_tb;
   task automatic start_up();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    repeat (24) @(posedge clk);
+    repeat (40) @(posedge clk);
     #0.2;
     rst_n = 1'b1;
-    ring_idle(2);
+    ring_idle(4);
     #0.5;
     ring_rst_n = 1'b1;
     repeat (8) @(posedge clk);
@@ -923,7 +937,7 @@ module spmv_tile_tb;
     end
   endtask
 
-  // workload: back-to-back jobs of one-block partitions with every group 16 long
+  // back-to-back jobs of one-block partitions with every group 16 long
 
   task automatic test_workload();
     real spans;
@@ -960,6 +974,8 @@ module spmv_tile_tb;
     $display("job change: %0d cycles between the last total of the first job and the first of the second",
              sum_cycles[job_sum_beats(0)] - sum_cycles[job_sum_beats(0) - 1]);
     $display("FIGURE block_interval_cycles %.2f", spans / intervals);
+    $display("FIGURE steady_from_ns %.1f", sum_times[2]);
+    $display("FIGURE steady_to_ns %.1f", sum_times[sum_times.size() - 1]);
     $display("FIGURE cycles %0d", cycle);
   endtask
 
@@ -977,10 +993,19 @@ module spmv_tile_tb;
       vector_gap_percent = 10;
       sum_stall_percent = 85;
     end
+    // the next job's beats wait at the ports from the start, so the end of each stream is exact
     for (int j = 0; j < job_count; j += 2) begin
-      run_job(j);
+      queue_beats(j);
       if (j + 1 < job_count) begin
-        run_job(j + 1);
+        queue_beats(j + 1);
+      end
+      write_job(j);
+      start_job(j, ACCEPT, 1'b1);
+      if (j + 1 < job_count) begin
+        wait_taken($sformatf("job %0d", j), 20000);
+        repeat (40) @(posedge clk);
+        write_job(j + 1);
+        start_job(j + 1, ACCEPT, 1'b1);
       end
       wait_done($sformatf("jobs %0d and %0d", j, j + 1), 30000);
     end
@@ -1000,7 +1025,7 @@ module spmv_tile_tb;
     end
   endtask
 
-  // chained jobs: beats offered before the job exists, B and a refused C behind a running A
+  // beats offered before the job exists, then B and a refused C behind a running A
 
   task automatic test_chained();
     logic [15:0] status;
@@ -1021,6 +1046,7 @@ module spmv_tile_tb;
       fail($sformatf("STATUS %h with A running and B waiting", status));
     end
 
+    write_job(2);
     start_job(2, REFUSE);
     expect_ring_errors(ERR_START_REFUSED, "START with a job pending");
     read_status(status);
@@ -1029,18 +1055,48 @@ module spmv_tile_tb;
     end
     wait_done("A and B", 30000);
 
-    write_job(2);
-    start_job(2, ACCEPT, 1'b0, 1'b1);
-    wait_done("C", 8000);
+    for (int read_gap = 1; read_gap <= 6; read_gap++) begin
+      start_job(2, ACCEPT, 1'b0, 1'b1, read_gap);
+      wait_done($sformatf("C with a STATUS read %0d idle cycles after START", read_gap), 8000);
+    end
     clear_errors();
+
+    // the east port stalls until the north port stops taking beats, so every store of job D fills
+    weight_gap_percent = 0;
+    vector_gap_percent = 0;
+    sum_stall_percent = 100;
+    run_job(3);
+    begin
+      longint taken;
+      longint start;
+      start = cycle;
+      forever begin
+        taken = vector_accepted;
+        repeat (100) @(posedge clk);
+        if (vector_accepted == taken && vector_queue.size() > 0) begin
+          break;
+        end
+        if (cycle - start > 6000) begin
+          fail("the north port kept taking beats with the east port stalled");
+        end
+      end
+      $display("east stall: the north port stopped with %0d of %0d beats of job D taken",
+               vector_accepted - (vector_allowed - job_vector_beats(3)), job_vector_beats(3));
+    end
+    sum_stall_percent = 0;
+    wait_done("D", 8000);
+
+    sum_stall_percent = 20;
+    run_job(4);
+    wait_done("E", 8000);
   endtask
 
-  // core reset alone, in mid-job and with a job pending
+  // each reset alone, the core's in mid-job and the ring's with a pending job loading
 
-  task automatic test_core_reset();
+  task automatic test_resets();
     logic [15:0] status;
     bit accepted;
-    load_suite("core_reset");
+    load_suite("resets");
     weight_gap_percent = 10;
     vector_gap_percent = 10;
     sum_stall_percent = 20;
@@ -1058,12 +1114,18 @@ module spmv_tile_tb;
     expect_ring_errors(ERR_START_REFUSED, "START in core reset");
     expect_register(ADDRESS_PASSES, 16'(job_passes(1)), "job register in core reset");
 
-    // beats are offered in the first cycle after the release but no job exists
+    // beats wait at both ports across the release, with no job to take them
     @(posedge ring_clk);
     queue_beats(1);
     core_reset_off();
     start_job(1, EITHER, 1'b1);
     settle_start(accepted);
+    if (accepted) begin
+      $display("START in the first ring cycle after a core reset was accepted");
+    end
+    else begin
+      $display("START in the first ring cycle after a core reset was refused");
+    end
     if (!accepted) begin
       queue_beats(1);
       start_job(1, ACCEPT, 1'b1);
@@ -1073,11 +1135,10 @@ module spmv_tile_tb;
     // core reset with a job running and another pending
     run_job(0);
     run_job(2);
-    read_status(status);
     core_reset_on();
     ring_idle(6);
     read_status(status);
-    if (status[BUSY] || status[PENDING]) begin
+    if (status[BUSY] || status[PENDING] || status[DONE]) begin
       fail($sformatf("STATUS %h: core reset kept a job", status));
     end
 
@@ -1093,7 +1154,12 @@ module spmv_tile_tb;
     join_none
     start_job(2, EITHER, 1'b1);
     settle_start(accepted);
-    $display("START at the end of a core reset was %s", accepted ? "accepted" : "refused");
+    if (accepted) begin
+      $display("START ending as a core reset ends was accepted");
+    end
+    else begin
+      $display("START ending as a core reset ends was refused");
+    end
     if (!accepted) begin
       queue_beats(2);
       start_job(2, ACCEPT, 1'b1);
@@ -1101,98 +1167,95 @@ module spmv_tile_tb;
     wait_done("job started as the core reset ends", 8000);
     clear_errors();
 
-    // idle core reset, then a STATUS read in the first ring cycle after it
+    // idle core reset, a STATUS read in the first ring cycle after it, a START read back at once
     core_reset_on();
     ring_idle(4);
     core_reset_off();
     read_status(status);
-    run_job(1);
+    write_job(1);
+    start_job(1, ACCEPT, 1'b0, 1'b1);
     wait_done("job after an idle core reset", 12000);
-  endtask
 
-  // ring reset alone, with a job running, another pending and its beats loading
-
-  task automatic test_ring_reset();
-    logic [15:0] status;
-    byte_t burst[$];
-    load_suite("ring_reset");
+    // ring reset with job 3 running, job 4 pending and loading, a refused START flagged
     weight_gap_percent = 10;
     vector_gap_percent = 30;
-    sum_stall_percent = 20;
-
-    run_job(0);
-    run_job(1);
-    start_job(2, REFUSE);
+    run_job(3);
+    run_job(4);
+    start_job(5, REFUSE);
     expect_ring_errors(ERR_START_REFUSED, "START with a job pending");
-
-    // reset in mid-packet: a write to XBAR is cut after its address byte
-    fork
-      ring_send_packet(packet(8'h40, 8'h00, ADDRESS_XBAR, 16'h00C6));
-      begin
-        ring_idle(3);
-        ring_reset_on();
-      end
-    join
-    ring_idle(6);
+    read_status(status);
+    if (!status[PENDING]) begin
+      fail($sformatf("STATUS %h: no job pending before the ring reset", status));
+    end
+    ring_reset_on();
+    ring_idle(10);
     weight_gap_percent = 0;
     vector_gap_percent = 0;
     ring_reset_off();
-    ring_idle(4);
-    ring_reset_settle();
-    weight_gap_percent = 10;
-    vector_gap_percent = 10;
-    expect_register(ADDRESS_XBAR, 16'h0000, "XBAR after a reset in mid-packet");
-    expect_register(ADDRESS_PASSES, 16'h0000, "PASSES after a ring reset");
-    expect_ring_errors(16'h0000, "after a ring reset");
 
-    // the release falls inside a long burst whose tail is a well-formed write
-    for (int offset = 3; offset < 8; offset++) begin
-      ring_reset_on();
-      ring_idle(4);
-      burst.delete();
-      for (int i = 0; i < 3; i++) begin
-        burst.push_back(8'h40);
-        burst.push_back(8'h00);
-        burst.push_back(ADDRESS_XBAR);
-        burst.push_back(8'hC6);
-        burst.push_back(8'h00);
-      end
-      fork
-        ring_send(burst);
-        begin
-          ring_idle(15 - offset);
-          ring_reset_off();
-        end
-      join
-      ring_reset_settle();
-      expect_register(ADDRESS_XBAR, 16'h0000, $sformatf("XBAR after a release %0d bytes before a burst's end",
-                                                          offset));
-    end
-
-    // reset while a read reply goes out
-    fork
-      ring_send_packet(packet(8'h00, 8'h00, ADDRESS_ID, 16'h0000));
-      begin
-        wait (ring_out_valid);
-        @(posedge ring_clk);
-        ring_reset_on();
-      end
-    join
-    ring_idle(8);
-    ring_reset_off();
-
-    // a START packet in the first ring cycle after the release is not parsed
+    // a START packet in the first ring cycle after the release is dropped
     ring_send_packet(packet(8'h40, 8'h00, ADDRESS_CONTROL, REQUEST_START));
     ring_reset_settle();
+    weight_gap_percent = 10;
+    vector_gap_percent = 30;
     read_status(status);
     if ((status & RING_ERRORS) != 0) begin
-      fail($sformatf("STATUS %h: a packet in the first ring cycle after reset was parsed", status));
+      fail($sformatf("STATUS %h after a ring reset", status));
     end
+    if (!status[BUSY]) begin
+      fail($sformatf("STATUS %h: the jobs stopped at a ring reset", status));
+    end
+    expect_register(ADDRESS_PASSES, 16'h0000, "PASSES after a ring reset");
+    expect_register(ADDRESS_XBAR, 16'h0000, "XBAR after a ring reset");
     expect_register(ADDRESS_ID, 16'h5300 + 16'(rows), "ID after a ring reset");
+    wait_done("jobs across a ring reset", 20000);
+    run_job(5);
+    wait_done("job after the ring reset", 8000);
 
-    wait_done("jobs across ring resets", 20000);
-    run_job(2);
-    wait_done("job after the ring resets", 8000);
+    // neither reset may turn the last request into a new one, whatever the toggle's parity
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      ring_write(ADDRESS_PASSES, 16'h0000);
+      start_job(5, REFUSE);
+      write_job(5);
+      queue_beats(5);
+      core_reset_on();
+      ring_idle(10);
+      core_reset_off();
+      ring_idle(40);
+      read_status(status);
+      if (status[BUSY] || status[PENDING] || status[BIST_BUSY]) begin
+        fail($sformatf("STATUS %h: a core reset started a job", status));
+      end
+      weight_queue.delete();
+      vector_queue.delete();
+    end
+    clear_errors();
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      ring_errors_possible |= ERR_BIST_REFUSED;
+      if (attempt == 0) begin
+        run_job(5);
+        request(REQUEST_BIST);
+        guard();
+        wait_done("job under a refused BIST_START", 8000);
+      end
+      else begin
+        core_reset_on();
+        request(REQUEST_BIST);
+        guard();
+        core_reset_off();
+        ring_idle(10);
+      end
+      ring_reset_on();
+      ring_idle(10);
+      ring_reset_off();
+      ring_idle(5);
+      ring_reset_settle();
+      ring_idle(40);
+      read_status(status);
+      if (status[BUSY] || status[BIST_BUSY] || status[BIST_DONE]) begin
+        fail($sformatf("STATUS %h: a ring reset started a request", status));
+      end
+    end
   endtask
 
   // ring node on its own
@@ -1209,6 +1272,14 @@ module spmv_tile_tb;
     byte_t unlisted[6] = '{8'h0B, 8'h0C, 8'h1F, 8'h40, 8'h7F, 8'hFF};
 
     // registers
+    expect_register(ADDRESS_PASSES, 16'h0000, "PASSES after reset");
+    expect_register(ADDRESS_OUTPUTS, 16'h0000, "OUTPUTS after reset");
+    expect_register(ADDRESS_BLOCKS, 16'h0000, "BLOCKS after reset");
+    expect_register(ADDRESS_BEATS_LO, 16'h0000, "VECTOR_BEATS_LO after reset");
+    expect_register(ADDRESS_BEATS_HI, 16'h0000, "VECTOR_BEATS_HI after reset");
+    expect_register(ADDRESS_XBAR, 16'h0000, "XBAR after reset");
+    expect_register(ADDRESS_BIST_LO, 16'h0000, "BIST_RESULT_LO after reset");
+    expect_register(ADDRESS_BIST_HI, 16'h0000, "BIST_RESULT_HI after reset");
     expect_register(ADDRESS_CONTROL, 16'h0000, "CONTROL");
     ring_write(ADDRESS_PASSES, 16'hFFFF);
     ring_write(ADDRESS_OUTPUTS, 16'hFFFF);
@@ -1353,17 +1424,120 @@ module spmv_tile_tb;
     if (status[BUSY]) begin
       fail("a refused START left BUSY set");
     end
-    $display("a write one idle cycle after a request was %s", data == 16'h0022 ? "applied" : "refused");
+    if (data == 16'h0022) begin
+      $display("a write one idle cycle after a request was applied");
+    end
+    else begin
+      $display("a write one idle cycle after a request was ignored");
+    end
+    clear_errors();
+
+    // clk is held low so that a request stays in flight, and writes behind it are ignored
+    ring_write(ADDRESS_PASSES, 16'h0000);
+    ring_errors_possible |= ERR_WRITE_BUSY | ERR_START_REFUSED;
+    clock_held = 1'b1;
+    request(REQUEST_START);
+    ring_write(ADDRESS_PASSES, 16'h0044);
+    ring_write(ADDRESS_XBAR, 16'h0055);
+    request(REQUEST_CLEAR);
+    read_status(status);
+    if (!status[BUSY] || status[DONE] || !status[ERR_WRITE_BUSY_BIT]) begin
+      fail($sformatf("STATUS %h with a request held in flight", status));
+    end
+    ring_idle(4);
+    clock_held = 1'b0;
+    guard();
+    expect_register(ADDRESS_PASSES, 16'h0000, "PASSES written during a request");
+    expect_register(ADDRESS_XBAR, 16'h0090, "XBAR written during a request");
+    expect_ring_errors(ERR_WRITE_BUSY | ERR_START_REFUSED, "writes during a request");
+    read_status(status);
+    if (status[BUSY]) begin
+      fail($sformatf("STATUS %h after a refused START", status));
+    end
     clear_errors();
     if (weight_accepted != 0 || vector_accepted != 0) begin
       fail("beats taken with no job");
     end
 
-    // BIST with a stuck bit planted in one weight macro
+    // ring reset in mid-packet, cutting a write to XBAR after its address byte
+    fork
+      ring_send_packet(packet(8'h40, 8'h00, ADDRESS_XBAR, 16'h00C6));
+      begin
+        ring_idle(3);
+        ring_reset_on();
+      end
+    join
+    ring_idle(10);
+    ring_reset_off();
+    ring_idle(5);
+    ring_reset_settle();
+    expect_register(ADDRESS_XBAR, 16'h0000, "XBAR after a reset in mid-packet");
+    expect_register(ADDRESS_BLOCKS, 16'h0000, "BLOCKS after a ring reset");
+    expect_ring_errors(16'h0000, "after a ring reset");
+
+    // the release falls inside a long burst whose tail is a well-formed write
+    for (int offset = 3; offset < 8; offset++) begin
+      ring_reset_on();
+      ring_idle(6);
+      burst.delete();
+      for (int i = 0; i < 3; i++) begin
+        burst.push_back(8'h40);
+        burst.push_back(8'h00);
+        burst.push_back(ADDRESS_XBAR);
+        burst.push_back(8'hC6);
+        burst.push_back(8'h00);
+      end
+      fork
+        ring_send(burst);
+        begin
+          ring_idle(15 - offset);
+          ring_reset_off();
+        end
+      join
+      ring_reset_settle();
+      expect_register(ADDRESS_XBAR, 16'h0000, $sformatf("XBAR after a release %0d bytes before a burst's end",
+                                                          offset));
+    end
+
+    // reset while a read reply goes out, then a write in the first ring cycle after the release
+    fork
+      ring_send_packet(packet(8'h00, 8'h00, ADDRESS_ID, 16'h0000));
+      begin
+        wait (ring_out_valid);
+        @(posedge ring_clk);
+        ring_reset_on();
+      end
+    join
+    ring_idle(10);
+    ring_reset_off();
+    ring_send_packet(packet(8'h40, 8'h00, ADDRESS_BLOCKS, 16'h0007));
+    ring_reset_settle();
+    expect_register(ADDRESS_BLOCKS, 16'h0000, "BLOCKS written in the first ring cycle after a reset");
+    ring_expect_nothing(4, "after the ring resets");
+    ring_reset_on();
+    ring_idle(10);
+    ring_reset_off();
+    request(REQUEST_BIST);
+    ring_reset_settle();
+    read_status(status);
+    if (status[BIST_BUSY] || status[BIST_DONE]) begin
+      fail($sformatf("STATUS %h: a BIST_START in the first ring cycle after a reset was parsed", status));
+    end
+
+    // BIST with a stuck bit planted in three macros
     request(REQUEST_BIST);
     started = ring_last_byte;
+    repeat (3000) @(posedge clk);
+    expect_register(ADDRESS_BIST_LO, 16'h0000, "BIST_RESULT_LO during a run");
     wait_bist(started, "BIST with a planted fault", bist_cycles);
-    check_bist(24'(1) << FAULT_MACRO, "BIST with a planted fault");
+    check_bist(FAULT_MACROS, "BIST with a planted fault");
+
+    // every collar must flag its own macro
+    sram_fault::target = "u_collar";
+    request(REQUEST_BIST);
+    started = ring_last_byte;
+    wait_bist(started, "BIST with a fault in every macro", bist_cycles);
+    check_bist('1, "BIST with a fault in every macro");
   endtask
 
   // BIST from the ring, refused during a job, cut by each reset
@@ -1415,6 +1589,8 @@ module spmv_tile_tb;
     if (!status[CORE_RESET] || status[BIST_BUSY] || status[BIST_DONE]) begin
       fail($sformatf("STATUS %h after a core reset in mid-BIST", status));
     end
+    expect_register(ADDRESS_BIST_LO, 16'h0000, "BIST_RESULT_LO after a core reset");
+    expect_register(ADDRESS_BIST_HI, 16'h0000, "BIST_RESULT_HI after a core reset");
 
     // BIST_START whose last byte lands in the first ring cycle after the release
     fork
@@ -1435,7 +1611,12 @@ module spmv_tile_tb;
     if (status[BIST_DONE]) begin
       fail($sformatf("STATUS %h: core reset left BIST_DONE", status));
     end
-    $display("BIST_START at the end of a core reset was %s", status[BIST_BUSY] ? "accepted" : "refused");
+    if (status[BIST_BUSY]) begin
+      $display("BIST_START at the end of a core reset was accepted");
+    end
+    else begin
+      $display("BIST_START at the end of a core reset was refused");
+    end
     if (!status[BIST_BUSY]) begin
       clear_errors();
       request(REQUEST_BIST);
@@ -1443,10 +1624,10 @@ module spmv_tile_tb;
       guard();
     end
 
-    // ring reset in mid-BIST: the run goes on and its results are read after
+    // ring reset in mid-BIST, after which the run goes on and its results are read
     repeat (1000) @(posedge clk);
     ring_reset_on();
-    ring_idle(6);
+    ring_idle(10);
     ring_reset_off();
     ring_idle(4);
     ring_reset_settle();
@@ -1480,8 +1661,7 @@ module spmv_tile_tb;
       "random": test_random();
       "malformed": test_malformed();
       "chained": test_chained();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
+      "resets": test_resets();
       "ring": test_ring();
       "bist": test_bist();
       default: fail($sformatf("unknown test %s", test_name));
