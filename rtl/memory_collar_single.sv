@@ -40,6 +40,9 @@ module memory_collar_single #(
   logic                  mismatch;
 
   // bist bus, last stage
+  // kept apart in every collar, so synthesis cannot merge the stage into
+  // one flop that drives all collars across the die
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_q <= 1'b0;
@@ -55,6 +58,7 @@ module memory_collar_single #(
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     we_q <= bist_we;
     addr_q <= bist_addr;

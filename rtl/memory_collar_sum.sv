@@ -41,6 +41,9 @@ module memory_collar_sum (
   logic        mismatch;
 
   // bist bus, last stage, split onto the two ports
+  // kept apart in every collar, so synthesis cannot merge the stage into
+  // one flop that drives all collars across the die
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_q <= 1'b0;
@@ -58,6 +61,7 @@ module memory_collar_sum (
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     addr_q <= bist_addr;
     data_q <= bist_data;

@@ -1,0 +1,63 @@
+export DESIGN_NAME     = spmv_tile
+export DESIGN_NICKNAME = spmv_tile
+export PLATFORM        = asap7
+
+PROJECT_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_DIR       := $(PROJECT_ROOT)/flow
+MACRO_MASTERS  := fakeram7_128x64 fakeram7_256x34 fakeregfile_128x64
+export PROJECT_ROOT
+
+# synthesis
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
+export SYNTH_HDL_FRONTEND     = slang
+export SDC_FILE               = $(FLOW_DIR)/constraints/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT SLVT
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE        :=
+export SYNTH_HIERARCHICAL     = 0
+
+# macros have a typical view only, so the same Liberty serves both corners
+export ADDITIONAL_LEFS  = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS  = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY  = fake.*
+
+# corners for repair
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export TILE_UTILIZATION   = 53
+export TILE_ASPECT        = 1.3
+export TILE_CORE_MARGIN   = 2.16
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/outline.tcl
+export FOOTPRINT_TCL      = $(FLOW_DIR)/scripts/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
+export MACRO_ROWS_HALO_X  = 1.0
+export MACRO_ROWS_HALO_Y  = 1.0
+export PDN_TCL            = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL       = $(FLOW_DIR)/scripts/reserved_tracks.tcl
+
+# placement
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export TILE_SCAN_CHAINS      = 16
+export TILE_SCAN_BUFFER      = BUFx2_ASAP7_75t_L A Y
+
+# clock tree and repair
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_post.tcl
+export TILE_SDC               = $(SDC_FILE)
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# reports
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_pre.tcl

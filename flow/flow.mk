@@ -1,0 +1,64 @@
+FLOW_GOAL   := $(.DEFAULT_GOAL)
+FLOW_HOME   ?= /opt/orfs/flow
+FLOW_DIR    := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_ROOT   := $(abspath $(FLOW_DIR)/..)
+FLOW_WORK   ?= $(FLOW_ROOT)/build/flow
+NUM_CORES   ?= 4
+FLOW_DESIGN ?= $(FLOW_ROOT)/flow/config.mk
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/spmv_tile/base
+
+# the platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has
+# no scan twin and is barred so that synthesis maps flops to DFFHQN
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DESIGN) WORK_HOME=$(FLOW_WORK) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
+
+FLOW_RTL    := $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/design.json))
+FLOW_CONFIG := $(FLOW_DESIGN) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/constraints/flow.sdc
+FLOW_HOOKS   = $(FLOW_ROOT)/flow/scripts
+
+.PHONY: synth floorplan place cts route finish flow-check flow-check-bad
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+finish: $(FLOW_RESULTS)/6_final.odb
+
+# each stage reruns when its database's inputs are newer, and the ones after it follow
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) $(FLOW_ROOT)/design.json $(FLOW_CONFIG)
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_CONFIG) \
+  $(addprefix $(FLOW_HOOKS)/,outline.tcl pins.tcl scan_replace.tcl macros.tcl pdn.tcl reserved_tracks.tcl)
+	$(ORFS) do-floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(FLOW_HOOKS)/scan_stitch.tcl
+	$(ORFS) do-place
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) $(FLOW_HOOKS)/cts_pre.tcl \
+  $(FLOW_HOOKS)/cts_post.tcl
+	$(ORFS) do-cts
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG)
+	$(ORFS) do-route
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) $(FLOW_HOOKS)/final_pre.tcl
+	$(ORFS) do-finish do-gds
+
+# floorplan and scan targets on the placed database
+flow-check: $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_HOOKS)/check_floorplan.py CHECK_DESIGN=$<
+
+# the check must refuse a floorplan that breaks its rules
+flow-check-bad:
+	! ( $(ORFS) run RUN_SCRIPT=$(FLOW_HOOKS)/check_floorplan.py \
+	  CHECK_DESIGN=$(FLOW_ROOT)/tests/cases/floorplan_bad.def ) > $(FLOW_WORK)/check_bad.log 2>&1
+	grep -q "check: FAIL" $(FLOW_WORK)/check_bad.log
+	grep "check: " $(FLOW_WORK)/check_bad.log
+
+# an including Makefile keeps its own default target
+.DEFAULT_GOAL := $(FLOW_GOAL)

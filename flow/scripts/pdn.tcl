@@ -1,0 +1,47 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# global connections
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+# M7 straps stay at the minimum width on the two free tracks between reserved ones,
+# because the next legal width would cover a reserved track. pdngen takes this offset to the
+# center of the first strap
+set m7 [[[ord::get_db] getTech] findLayer M7]
+set m7_tracks [[$block findTrackGrid $m7] getGridX]
+set core_x0 [[$block getCoreArea] xMin]
+set m7_width [expr { [$m7 getWidth] / double($dbu) }]
+for { set i 1 } { $i < [llength $m7_tracks] } { incr i 3 } {
+  if { [lindex $m7_tracks $i] > $core_x0 + 2 * $dbu } {
+    break
+  }
+}
+set m7_offset [expr { ([lindex $m7_tracks $i] - $core_x0) / double($dbu) }]
+set m7_pitch [expr { 84 * ([lindex $m7_tracks 1] - [lindex $m7_tracks 0]) / double($dbu) }]
+
+# core grid
+define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
+add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
+add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
+add_pdn_stripe -grid {top} -layer {M7} -width $m7_width -spacing $m7_width -pitch $m7_pitch \
+  -offset $m7_offset
+add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {4.4} -pitch {12.0} -offset {2.0}
+add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {4.4} -pitch {12.0} -offset {2.0}
+add_pdn_connect -grid {top} -layers {M1 M2}
+add_pdn_connect -grid {top} -layers {M2 M5}
+add_pdn_connect -grid {top} -layers {M5 M6}
+
+# cut pitches keep the V6 and V8 arrays within the deck's spacing
+add_pdn_connect -grid {top} -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid {top} -layers {M7 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# macros, whose supply pins are M4 bars under the core grid's M5 straps
+define_pdn_grid -name {macros} -voltage_domains {CORE} -macro -orient {R0 MY} \
+  -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_connect -grid {macros} -layers {M4 M5}

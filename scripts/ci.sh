@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: pass $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "ci: FAIL $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+    tail -n 30 "build/ci/$name.log"
+  fi
+  grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^check: (FAIL|PASS)" "build/ci/$name.log" || true
+}
+
+# function: the bench on the RTL and its mutants
+step function signoff run signoff/spmv_tile.toml --only lock,design,bench,mutants --out build/signoff/function -j 8
+
+# flow through placement, which stops on an unconstrained endpoint, an unmatched
+# constraint, an illegal macro or an unconnected supply
+step place make place NUM_CORES=8
+
+# constraints and taps of the placed database in every mode
+step early signoff run signoff/spmv_tile.toml --early build/flow/results/asap7/spmv_tile/base/3_place.odb --out build/signoff/early -j 8
+
+# floorplan and scan targets, and the same check on a bad floorplan
+step floorplan make flow-check NUM_CORES=8
+step floorplan_bad make flow-check-bad NUM_CORES=8
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
