@@ -1,13 +1,14 @@
 Integration of the spmv_tile
 ============================
 
-The spmv_tile is a hard block of 199.68 by 154.17 um in ASAP7, with signal
+The spmv_tile is a hard block of 182.976 by 141.21 um in ASAP7, with signal
 routing on M1 to M7, its supply grid on M8 and M9, and its supply pins on M9.
-The outline is a first estimate and is fixed at RTL freeze. The chip carries
-256 tiles, each configured over one shared 8-bit ring and fed by its own
-weight, vector and sum streams. The ports, packets and registers are specified
-in *Interface of the spmv_tile*, and the floorplan figures below come from the
-specification.
+It holds 6 rows of PEs (``ROWS`` = 6, which the ``ID`` register reports as
+0x5306) and 19 SRAM macros. The outline is a first estimate and is fixed at
+RTL freeze. The chip carries 256 tiles, each configured over one shared 8-bit
+ring and fed by its own weight, vector and sum streams. The ports, packets
+and registers are specified in *Interface of the spmv_tile*, and the
+floorplan figures below come from the specification.
 
 Hand-off views
 --------------
@@ -33,7 +34,7 @@ Placement
 
 The tile is placed in R0 or MX. MY and the rotations are not allowed,
 because they move the M7 track grid off the chip's grid. The die width is
-1,040 times 0.192 um, so tiles abutted side by side continue the reserved
+953 times 0.192 um, so tiles abutted side by side continue the reserved
 track pattern. The tile's origin must sit 0.016 um west of a reserved M7
 track of the chip.
 
@@ -49,8 +50,10 @@ south   ring, clocks, resets, test       M5       56, clocks and resets in the m
 The port budgets are 410 ps at the west, 455 ps at the north and 365 ps at
 the east of the 909 ps ``clk`` cycle, and 2 ns of the 4 ns ``ring_clk``
 cycle, counted from the mean clock arrival at the tile's registers. Every
-port bit goes straight to or from a register inside the tile, so the
-neighbour's logic and the wire between may use the whole budget.
+port bit goes straight to or from a register inside the tile, except
+``sum_ready``, which passes one mux level, so the neighbour's logic and the
+wire between may use the whole budget. ``sum_data[255:192]`` carry rows 6 and
+7, which this tile does not have, and are constant zero.
 
 Clocks
 ------
@@ -73,10 +76,12 @@ free.
 
 A core reset stops and drops the tile's jobs and empties its stores. The
 streams show ``wt_ready``, ``vec_ready`` and ``sum_valid`` low, and the ring
-keeps working. A ring reset clears the tile's ring registers and drops the
-packets passing through it, while the jobs already accepted run to their end.
-A ring packet that starts in the first two ``ring_clk`` cycles after
-``ring_rst_n`` rises is dropped.
+keeps working. A beat that a neighbour transfers in the two cycles before the
+handshake outputs fall is dropped with its job. A ring reset clears the tile's ring registers and
+drops the packets passing through it, while the jobs already accepted run to
+their end. A ring packet that starts in the first two ``ring_clk`` cycles
+after ``ring_rst_n`` rises is dropped, one that starts in the third may be
+dropped, and one that starts in the fourth or later is parsed.
 
 Ring chaining
 -------------
@@ -99,10 +104,12 @@ Memory BIST
 
 BIST is started from the ring on an idle tile: write 0x02 to ``CONTROL``,
 poll ``STATUS`` until ``BIST_DONE`` is set, and read ``BIST_RESULT_LO`` and
-``BIST_RESULT_HI`` (one fail bit a macro). A run takes about 5,140 ``clk``
-cycles, 4.7 us. It tests at most eight macros at once, so its macro load of
-20 mW a tile stays below the 60 mW of functional operation, and every tile can
-run BIST at the same time within the functional power plan. A ``BIST_START``
+``BIST_RESULT_HI`` (one fail bit a macro). The bits of the five macro
+numbers that the 6-row tile does not have (12 to 15 and 23) read zero. A run
+takes 5,128 ``clk`` cycles, 4.7 us. It tests at most seven macros at once, so
+its macro load of 17.5 mW a tile stays below the 47.5 mW of functional
+operation, and every tile can run BIST at the same time within the functional
+power plan. A ``BIST_START``
 during a job is refused and flagged, and a run leaves the tile's stores empty.
 
 Scan
@@ -117,7 +124,7 @@ Pin             Use
 ``scan_out``    16 chain outputs, chain ``i`` to ``scan_out[i]``
 =============== ==============================================================
 
-Each chain holds 687 or 688 flops at the first estimate, and the netlist
+Each chain holds 557 or 558 flops at the first estimate, and the netlist
 gives the final lengths and order. The kit's scan flop has only a QN output,
 so a chain may invert, and the netlist gives each chain's parity. Shift runs
 at up to 200 MHz on ``clk``, and capture at the same period. No macro is
@@ -132,14 +139,14 @@ Power
 connects to them from above, and no chip wire may cross the tile on M8 or M9.
 The tile holds its static drop within 3% of the supply per rail (21 mV at
 0.70 V), measured from its M9 pins at the functional workload with 2.5 mW for
-each of its 24 macros. The drop of the chip grid above the pins adds to that,
+each of its 19 macros. The drop of the chip grid above the pins adds to that,
 so the chip's own budget must leave room for it.
 
 Reserved M7 tracks
 ------------------
 
 Every third M7 track of the tile, counted from its first track 0.016 um from
-the west edge (x = 0.016 + 0.192 n um, 1,040 tracks), is reserved for the chip
+the west edge (x = 0.016 + 0.192 n um, 953 tracks), is reserved for the chip
 network. The tile has no shape on them, neither wire nor via nor pin, and the
 LEF leaves them free of obstruction. The chip network may route on them across
 the tile. The tile's M7 power stubs stand only between reserved tracks and are

@@ -5,7 +5,8 @@ The tile exchanges data over three valid/ready streams on ``clk`` (weights
 in from the west, vector elements in from the north, running sums out to the
 east) and is configured over an 8-bit ring on ``ring_clk``. This document
 gives what is seen at each port and ring register, fully enough to verify the
-tile from its pins. The parameter ``ROWS`` (6 to 8) sets the number of PE rows.
+tile from its pins. The tile has ``ROWS`` = 6 rows of PEs, which the ``ID``
+register reports.
 
 Ports
 -----
@@ -40,8 +41,16 @@ Every stream follows the usual rule: a beat is transferred in each cycle in
 which valid and ready are both high at a rising edge of ``clk``. Valid, once
 raised, is held with its data until the beat is transferred. Ready may rise
 or fall in any cycle, on ``wt_ready`` and ``vec_ready`` as on ``sum_ready``.
+
+``wt_ready`` is high at most every other cycle, so the west port takes at
+most one beat every two cycles. ``vec_ready`` can stay high and the north port
+takes a beat every cycle. ``sum_valid`` falls for at least one cycle after
+each transfer, so the east port sends at most one beat every two cycles.
+
 Every port bit is driven from, or captured into, a register with no logic
-between pin and register.
+between pin and register, with two exceptions. ``sum_ready`` reaches the
+``sum_valid`` register through one mux level, and ``sum_data[255:192]``
+(rows 6 and 7) are constant zero.
 
 Beats
 -----
@@ -51,7 +60,8 @@ Weights
    64 bits a row (row ``r`` of the beat in bits ``64(r mod 4)+63 .. 64(r mod 4)``).
    A row word holds four 16-bit entries, column 0 in the low bits, each
    ``{value[7:0], index[7:0]}`` with the index in the low byte. An entry whose
-   value is zero is empty. Rows at or beyond ``ROWS`` are ignored.
+   value is zero is empty. Rows 6 and 7 (bits 255..128 of beat 1) are
+   ignored.
 
    The beats of a job come in the order of its passes, then partitions, then
    blocks: pass ``p``, partition ``o``, block ``k`` is block
@@ -69,8 +79,8 @@ Vector elements
 
 Sums
    When a partition is complete its ``ROWS`` signed 32-bit totals leave as
-   one beat, row ``r`` in bits ``32r+31 .. 32r``. Bits for rows at or beyond
-   ``ROWS`` are zero. Beats leave in partition order.
+   one beat, row ``r`` in bits ``32r+31 .. 32r``. Bits 255..192 (rows 6 and
+   7) are zero. Beats leave in partition order.
 
 Arithmetic
 ----------
@@ -81,8 +91,10 @@ of row ``r`` is the sum, over every pass and every block of that partition, of
 ``value * x`` for each PE entry of row ``r`` whose index appears in the group
 of its column. Column ``c`` receives the group of the lane that ``XBAR``
 selects for it. An entry that is empty, or whose index is absent from its
-column's group, contributes zero. When an index appears more than once in one
-group, the first element with that index is used and ``ERR_DUP_INDEX`` is set.
+column's group, contributes zero. When the index of a non-empty entry appears
+more than once in its column's group, the first element with that index is
+used and ``ERR_DUP_INDEX`` is set. A repeated index that no non-empty entry
+of the column holds sets nothing.
 
 Ring
 ----
@@ -96,7 +108,8 @@ followed by at least one idle cycle (``ring_in_valid`` low).
 ===== ============ ===============================================
 Byte  Field        Meaning
 ===== ============ ===============================================
-0     command      bit 7 ``RESPONSE``, bit 6 ``WRITE``, bits 5..0 zero
+0     command      bit 7 ``RESPONSE``, bit 6 ``WRITE``, bits 5..0
+                   sent as zero and ignored
 1     hop count    tiles still to pass before the target
 2     address      register address
 3     data low     data bits 7..0
@@ -113,15 +126,22 @@ Packet                         Outcome
 ``RESPONSE`` set               forwarded unchanged, whatever its hop count
 hop count not zero             forwarded with the hop count decremented
 hop count zero, ``WRITE`` set  the register is written, nothing is forwarded
-hop count zero, read           forwarded with ``RESPONSE`` set, hop count zero
-                               and the register's value in the data bytes
+hop count zero, read           forwarded with the incoming command byte and
+                               bit 7 set, hop count zero and the register's
+                               value in the data bytes
 ============================== ==============================================
 
 A node forwards a packet as five consecutive valid bytes followed by an idle
-cycle, starting a fixed number of ``ring_clk`` cycles after the packet's last
-byte arrived. Packets sent with one idle cycle between them are all
-forwarded. A read of an address that is not listed returns zero, and a write
-to it is ignored.
+cycle. Every byte leaves seven ``ring_clk`` cycles after it arrived, so the
+first byte leaves three cycles after the last one arrived. Packets sent with
+one idle cycle between them are all forwarded. A write takes effect, and a
+read takes its value, in the second ``ring_clk`` cycle after the one that
+carried the packet's last byte.
+
+After ``ring_rst_n`` rises, a packet whose first byte arrives in the first or
+second ``ring_clk`` cycle is dropped, one whose first byte arrives in the
+third may be parsed or dropped, and one whose first byte arrives in the
+fourth cycle or later is parsed.
 
 Registers
 ~~~~~~~~~
@@ -131,7 +151,7 @@ All registers are 16 bits wide, and unused bits read zero.
 ======= =================== ====== ================================================
 Address Name                Access Content
 ======= =================== ====== ================================================
-0x00    ``ID``              R      ``0x5300 + ROWS``
+0x00    ``ID``              R      0x5306 (``0x5300 + ROWS``)
 0x01    ``CONTROL``         W      request: 0x01 ``START``, 0x02 ``BIST_START``,
                                    0x04 ``CLEAR``, other values ignored, reads 0
 0x02    ``STATUS``          R      see below
@@ -145,9 +165,10 @@ Address Name                Access Content
 0x0A    ``BIST_RESULT_HI``  R      fail bits of macros 16 to 23 in bits 7..0
 ======= =================== ====== ================================================
 
-Job registers (0x03 to 0x08) reset to zero. A write to them, or to
-``CONTROL``, while a request is in flight is ignored and sets
-``ERR_WRITE_BUSY``.
+Job registers (0x03 to 0x08) reset to zero. Any write to ``CONTROL`` or to a
+job register while a request is in flight is ignored and sets
+``ERR_WRITE_BUSY``, whatever its value. A write to a read-only or unlisted
+address is ignored, and a read of an unlisted address returns zero.
 
 STATUS
 ~~~~~~
@@ -156,8 +177,8 @@ STATUS
 Bit  Name                  Set when
 ==== ===================== ===================================================
 0    ``BUSY``              a request is in flight, or a job runs or is pending
-1    ``DONE``              the last accepted job has sent its last total and no
-                           job is pending, cleared when a ``START`` is accepted
+1    ``DONE``              the last accepted job has ended and no job is
+                           pending, cleared when a ``START`` is accepted
 2    ``PENDING``           a job waits behind the running one
 3    ``BIST_BUSY``         a BIST run is in progress
 4    ``BIST_DONE``         a BIST run has ended and its results are valid,
@@ -165,7 +186,8 @@ Bit  Name                  Set when
 5    ``BIST_FAIL``         some macro failed in the last BIST run
 6    ``CORE_RESET``        the core is in reset
 8    ``ERR_GROUP_LONG``    a lane carried more than 16 elements in one group
-9    ``ERR_DUP_INDEX``     a PE saw its index twice in one group
+9    ``ERR_DUP_INDEX``     a non-empty PE entry matched two elements of one
+                           group
 10   ``ERR_FRAMING``       a job's vector stream did not hold exactly its blocks
 11   ``ERR_START_REFUSED`` a ``START`` was refused
 12   ``ERR_BIST_REFUSED``  a ``BIST_START`` was refused
@@ -173,15 +195,18 @@ Bit  Name                  Set when
 ==== ===================== ===================================================
 
 Bits 8 to 10 are kept in the core: a core reset and ``CLEAR`` clear them.
-Bits 11 to 13 are kept in the ring node: a ring reset and ``CLEAR`` clear them.
+Bits 11 to 13 are kept in the ring node: a ring reset and ``CLEAR`` clear
+them. An error raised in the same cycle as a ``CLEAR`` stays set. ``BUSY``
+and ``DONE`` are never read set together.
 
 Requests
 --------
 
 A write to ``CONTROL`` makes a request, which crosses to ``clk`` and is
 reported busy until the core has answered it and that answer has reached the
-ring domain. While a request is in flight, ``STATUS.BUSY`` is high and
-``DONE`` reads zero.
+ring domain, about five to six ``ring_clk`` cycles after the write takes
+effect. While a request is in flight, ``STATUS.BUSY`` is high and ``DONE``
+reads zero. A status read after the request has completed shows its outcome.
 
 ============== ===============================================================
 Request        Outcome
@@ -194,9 +219,15 @@ Request        Outcome
 ``BIST_START`` Accepted when no job runs or is pending, no BIST run is in
                progress and the core is out of reset. Otherwise refused and
                ``ERR_BIST_REFUSED`` is set.
-``CLEAR``      Clears the error bits 8 to 13. Never refused while the core is
-               out of reset.
+``CLEAR``      Clears bits 11 to 13 when it is written. While the core is out
+               of reset it also clears bits 8 to 10. During a core reset it
+               is not flagged.
 ============== ===============================================================
+
+``VECTOR_BEATS`` may take any value, zero included. The ring sees the core's
+reset through its own synchronizer. While ``STATUS.CORE_RESET`` reads 1, which
+lasts up to about three ``ring_clk`` cycles after ``rst_n`` rises, a
+``START`` or ``BIST_START`` is refused and flagged.
 
 Job outcome
 -----------
@@ -205,7 +236,9 @@ A job runs its passes, each pass its partitions, each partition its blocks.
 The first block of each partition in the first pass writes the partition's
 total, and every other block adds to it. After the last block of each
 partition in the last pass the partition's totals leave on the east port. A
-job ends when its last total has been transferred on the east port.
+job ends when its last total has been transferred on the east port and its
+whole vector stream of ``VECTOR_BEATS`` beats has been accepted and framed.
+A pending job starts only after the running job has ended.
 
 The west port accepts exactly ``2 * OUTPUTS * BLOCKS * PASSES`` beats for each
 job and the north port exactly ``VECTOR_BEATS`` beats, first for the running
@@ -219,25 +252,40 @@ Errors never hang the tile:
   sixteenth and sets ``ERR_GROUP_LONG``. Its further elements belong to the
   next block.
 * At the last beat of a job's vector stream, every lane that has not ended
-  its group ends it there. If that, or fewer blocks than the job holds, sets
-  ``ERR_FRAMING``, each missing block runs with empty groups (its products are
-  zero), all of its weight beats are still taken, and every total is sent.
+  its group ends it there and sets ``ERR_FRAMING``. A lane whose group reaches
+  16 elements in that beat sets ``ERR_GROUP_LONG`` instead, and
+  ``ERR_FRAMING`` is then set only if the block count is also wrong.
+* If the stream forms fewer blocks than the job holds, ``ERR_FRAMING`` is set.
+  After the last beat has been framed each missing block runs with empty
+  groups (its products are zero), all of the job's weight beats are still
+  taken, and every total is sent.
 * If the vector stream forms all of the job's blocks before its last beat, the
   remaining beats are accepted and dropped, and ``ERR_FRAMING`` is set.
+* A job with ``VECTOR_BEATS`` zero sets ``ERR_FRAMING``, runs every block with
+  empty groups and sends totals of zero, and takes all of its weight beats.
 
 Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and are
-synchronised into their own domains. Each domain can be reset while the other
-runs.
+synchronised into their own domains. ``rst_n`` must stay low for at least
+four ``clk`` cycles and ``ring_rst_n`` for at least eight ``ring_clk``
+cycles. Each domain can be reset while the other runs.
 
 Core reset
    Empties the banks, FIFOs, array and accumulator, drops the running and the
    pending job and any BIST run, clears ``DONE``, the BIST results and error
    bits 8 to 10, and holds ``wt_ready``, ``vec_ready`` and ``sum_valid`` low.
    The ring node keeps forwarding packets, and ``STATUS`` reads
-   ``CORE_RESET``. A request made while the core is in reset is refused.
+   ``CORE_RESET``. A ``START`` or ``BIST_START`` made while the core is in
+   reset is refused and flagged.
+
+   ``wt_ready``, ``vec_ready`` and ``sum_valid`` are low from the third
+   ``clk`` edge after ``rst_n`` falls, and the logic behind them is reset at
+   the fourth, so no beat is transferred while that logic is in reset. A beat
+   transferred before the third edge is dropped with the rest of its job. On
+   release the handshake outputs stay low until the logic behind them is out
+   of reset.
 
 Ring reset
    Clears the ring node, its registers and bits 11 to 13, and drops packets
@@ -248,18 +296,21 @@ Ring reset
 BIST
 ----
 
-``BIST_START`` runs March C- on every macro: weight bank 0, then weight bank
-1, then the vector and running-sum macros, at most eight macros at once. While
-it runs, ``wt_ready`` and ``vec_ready`` stay low. When it ends every bank and
-FIFO is empty, as after a core reset, and the result of each macro is held
-until the next ``BIST_START`` or core reset.
+``BIST_START`` runs March C- on every macro in three groups, one after
+another: the six weight macros of bank 0, the six of bank 1, then the four
+vector and three running-sum macros. While it runs, ``wt_ready`` and
+``vec_ready`` stay low. When it ends every bank and FIFO is empty, as after a
+core reset, while ``DONE`` and the error bits keep their values. The result of
+each macro is held until the next ``BIST_START`` or core reset. The
+``BIST_RESULT`` registers and ``BIST_FAIL`` read zero while ``BIST_DONE`` is
+low.
 
 ====== ==================================================
 Macro  Content
 ====== ==================================================
-0-15   weight macro of row ``r``, bank ``b``: index ``2r+b``
+0-11   weight macro of row ``r``, bank ``b``: index ``2r+b``
+12-15  absent, read zero
 16-19  vector macros: bank 0 low and high, bank 1 low and high
-20-23  running-sum macro ``m`` (rows ``2m`` and ``2m+1``)
+20-22  running-sum macro ``m`` (rows ``2m`` and ``2m+1``)
+23     absent, reads zero
 ====== ==================================================
-
-Results of macros that ``ROWS`` leaves out read zero.

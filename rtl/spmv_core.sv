@@ -4,6 +4,7 @@ module spmv_core #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    port_rst_n,
 
   input  logic                    wt_valid,
   output logic                    wt_ready,
@@ -175,6 +176,7 @@ module spmv_core #(
   ) u_weight_loader (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .bist_busy(bist_busy),
     .bist_end(bist_end),
     .wt_valid(wt_valid),
@@ -205,6 +207,7 @@ module spmv_core #(
   vector_scratchpad u_vector_scratchpad (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .bist_busy(bist_busy),
     .bist_end(bist_end),
     .vec_valid(vec_valid),
@@ -315,6 +318,7 @@ module spmv_core #(
   ) u_sum_output (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .reserve(reserve),
     .reserve_available(reserve_available),
     .idle(sums_idle),

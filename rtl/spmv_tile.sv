@@ -38,6 +38,7 @@ module spmv_tile #(
   localparam int SET_VECTOR = 2;
   localparam int SET_SUM = 3;
 
+  logic core_port_rst_n;
   logic core_rst_n;
   logic ring_domain_clk;
   logic ring_domain_rst_n;
@@ -123,8 +124,14 @@ module spmv_tile #(
   reset_synchronizer u_core_reset (
     .clk(clk),
     .rst_n_async(rst_n),
-    .rst_n_sync(core_rst_n)
+    .rst_n_sync(core_port_rst_n)
   );
+
+  // the port handshake flops take the reset one cycle before the logic behind
+  // them, so no beat is transferred in a cycle in which that logic is in reset
+  always_ff @(posedge clk) begin
+    core_rst_n <= core_port_rst_n;
+  end
 
   reset_synchronizer u_ring_reset (
     .clk(ring_domain_clk),
@@ -226,6 +233,7 @@ module spmv_tile #(
   ) u_core (
     .clk(clk),
     .rst_n(core_rst_n),
+    .port_rst_n(core_port_rst_n),
     .wt_valid(wt_valid),
     .wt_ready(wt_ready),
     .wt_data(wt_data),

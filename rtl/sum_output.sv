@@ -3,6 +3,7 @@ module sum_output #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               port_rst_n,
 
   input  logic               reserve,
   output logic               reserve_available,
@@ -61,7 +62,7 @@ module sum_output #(
       end
       stored <= stored + 2'(push) - 2'(load);
       reserved <= reserved + 2'(reserve) - 2'(transferred);
-      sum_valid <= sum_valid ? ~sum_ready : load;
+      sum_valid <= port_rst_n & (sum_valid ? ~sum_ready : load);
       valid_previous <= sum_valid;
     end
   end

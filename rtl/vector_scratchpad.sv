@@ -1,6 +1,7 @@
 module vector_scratchpad (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           port_rst_n,
   input  logic           bist_busy,
   input  logic           bist_end,
 
@@ -179,7 +180,7 @@ module vector_scratchpad (
 
   // ready allows for the beat that may already be on its way
   always_ff @(posedge clk) begin
-    if (flush || bist_busy) begin
+    if (!port_rst_n || flush || bist_busy) begin
       vec_ready <= 1'b0;
     end
     else begin

@@ -3,6 +3,7 @@ module weight_loader #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
   input  logic                  bist_busy,
   input  logic                  bist_end,
 
@@ -175,7 +176,7 @@ module weight_loader #(
   // ready is high at most every other cycle, so that a captured beat can
   // always be written at once and the port needs no skid storage
   always_ff @(posedge clk) begin
-    if (flush || bist_busy) begin
+    if (!port_rst_n || flush || bist_busy) begin
       wt_ready <= 1'b0;
     end
     else begin
