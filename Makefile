@@ -33,3 +33,50 @@ ci:
 
 clean:
 	rm -rf build/flow build/signoff
+
+# scan shift through every chain, and the same check on broken chains
+SCAN_DATABASE ?= $(FLOW_RESULTS)/3_place.odb
+SCAN_BAD = build/own_checks/scan_bad
+
+.PHONY: scan-check scan-check-bad xprop xprop-bad
+
+scan-check:
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/scan/scan_check.py $(SCAN_DATABASE) --work build/own_checks/scan
+
+scan-check-bad:
+	mkdir -p $(SCAN_BAD)
+	SCAN_DATABASE=$(SCAN_DATABASE) SCAN_NETLIST=$(SCAN_BAD)/scan_inserted.v \
+	  openroad -no_init -no_splash -exit -threads 1 tests/scan/write_netlist.tcl > $(SCAN_BAD)/openroad.log 2>&1
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/scan/break_chain.py $(SCAN_BAD)/scan_inserted.v $(SCAN_BAD)/cut.v \
+	  --defect 5:300:si
+	! FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/scan/scan_check.py $(SCAN_BAD)/cut.v --work $(SCAN_BAD)/cut \
+	  > $(SCAN_BAD)/cut.log 2>&1
+	grep "scan: FAIL chain 5 after 300 flops" $(SCAN_BAD)/cut.log
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/scan/break_chain.py $(SCAN_BAD)/scan_inserted.v $(SCAN_BAD)/shift.v \
+	  --defect 5:300:se --defect 9:200:clock
+	! FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/scan/scan_check.py $(SCAN_BAD)/shift.v --work $(SCAN_BAD)/shift \
+	  > $(SCAN_BAD)/shift.log 2>&1
+	grep -E "scan_shift: chain 5 .* [1-9][0-9]* unknown$$" $(SCAN_BAD)/shift.log
+	grep -E "scan_shift: chain 9 .* [1-9][0-9]* mismatched" $(SCAN_BAD)/shift.log
+	grep "scan: FAIL" $(SCAN_BAD)/shift.log
+
+# no unknown control output after reset, on the RTL and on the synthesized netlist
+XPROP_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+XPROP_BAD = build/own_checks/xprop_bad
+
+xprop:
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/xprop/xprop_check.py --work build/own_checks/xprop/rtl
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/xprop/xprop_check.py --netlist $(XPROP_NETLIST) \
+	  --work build/own_checks/xprop/netlist
+
+# a tile never reset, and an unknown ring input at gate level, must fail
+xprop-bad:
+	mkdir -p $(XPROP_BAD)
+	! FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/xprop/xprop_check.py --fault no_reset --work $(XPROP_BAD)/no_reset \
+	  > $(XPROP_BAD)/no_reset.log 2>&1
+	grep "xprop: unknown samples" $(XPROP_BAD)/no_reset.log
+	grep "xprop: FAIL unknown control outputs" $(XPROP_BAD)/no_reset.log
+	! FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/xprop/xprop_check.py --fault unknown_input --netlist $(XPROP_NETLIST) \
+	  --work $(XPROP_BAD)/unknown_input > $(XPROP_BAD)/unknown_input.log 2>&1
+	grep "xprop: unknown samples" $(XPROP_BAD)/unknown_input.log
+	grep "xprop: FAIL unknown control outputs" $(XPROP_BAD)/unknown_input.log

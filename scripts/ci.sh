@@ -22,7 +22,7 @@ step() {
 }
 
 # function: the bench on the RTL and its mutants
-step function signoff run signoff/spmv_tile.toml --only lock,design,bench,mutants --out build/signoff/function -j 8
+step function signoff run signoff/spmv_tile.toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j 8
 
 # flow through placement, which stops on an unconstrained endpoint, an unmatched
 # constraint, an illegal macro or an unconnected supply
@@ -34,6 +34,13 @@ step early signoff run signoff/spmv_tile.toml --early build/flow/results/asap7/s
 # floorplan and scan targets, and the same check on a bad floorplan
 step floorplan make flow-check NUM_CORES=8
 step floorplan_bad make flow-check-bad NUM_CORES=8
+
+# scan shift through every chain and no unknown control output after reset,
+# each also on a bad input
+step scan make scan-check
+step scan_bad make scan-check-bad
+step xprop make xprop
+step xprop_bad make xprop-bad
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
