@@ -32,6 +32,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TILE_UTILIZATION   = 53
 export TILE_ASPECT        = 1.3
 export TILE_CORE_MARGIN   = 2.16
+# 12 weight, 4 vector and 3 running-sum macros at ROWS = 6
+export TILE_MACRO_COUNT   = 19
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/outline.tcl
 export FOOTPRINT_TCL      = $(FLOW_DIR)/scripts/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
@@ -44,6 +46,7 @@ export POST_PDN_TCL       = $(FLOW_DIR)/scripts/reserved_tracks.tcl
 # placement
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_post.tcl
 export TILE_SCAN_CHAINS      = 16
 export TILE_SCAN_BUFFER      = BUFx2_ASAP7_75t_L A Y
 
@@ -51,6 +54,7 @@ export TILE_SCAN_BUFFER      = BUFx2_ASAP7_75t_L A Y
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_post.tcl
 export TILE_SDC               = $(SDC_FILE)

@@ -23,7 +23,7 @@ FLOW_HOOKS   = $(FLOW_ROOT)/flow/scripts
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
-place: $(FLOW_RESULTS)/3_place.odb
+place: $(FLOW_RESULTS)/3_place.checked
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 finish: $(FLOW_RESULTS)/6_final.odb
@@ -36,10 +36,18 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_CONFIG) \
   $(addprefix $(FLOW_HOOKS)/,outline.tcl pins.tcl scan_replace.tcl macros.tcl pdn.tcl reserved_tracks.tcl)
 	$(ORFS) do-floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(FLOW_HOOKS)/scan_stitch.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) \
+  $(addprefix $(FLOW_HOOKS)/,scan_stitch.tcl place_post.tcl)
 	$(ORFS) do-place
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) $(FLOW_HOOKS)/cts_pre.tcl \
+# the flow stops on an unconstrained endpoint, a constraint that matches nothing, an illegal
+# macro or an unconnected supply
+$(FLOW_RESULTS)/3_place.checked: $(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) $(FLOW_HOOKS)/check_placed.tcl
+	$(ORFS) run RUN_SCRIPT=$(FLOW_HOOKS)/check_placed.tcl RUN_LOG_NAME_STEM=3_6_place_check \
+	  CHECK_DESIGN=$< CHECK_SDC=$(FLOW_ROOT)/flow/constraints/flow.sdc
+	touch $@
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.checked $(FLOW_CONFIG) $(FLOW_HOOKS)/cts_pre.tcl \
   $(FLOW_HOOKS)/cts_post.tcl
 	$(ORFS) do-cts
 

@@ -71,3 +71,30 @@ output_ns = [0.0, 2.0]
 name = ["scan_in*", "scan_out*"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_registers.request_toggle"]
+reason = "START and BIST_START cross as a toggle into a two-flop synchroniser on clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_registers.request_op", "u_ring_node.u_registers.config_*"]
+reason = "the request and job registers hold from the toggle until its echo returns, and clk captures them on the synchronised toggle's edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.echo", "u_ring_bridge.accepted", "u_ring_bridge.status"]
+reason = "echo, answer and status levels leave clk flops into two-flop synchronisers on ring_clk; busy and done cross as {active, done} pairs, so the end of a run changes one bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["gen_weight*.u_collar.fail", "gen_vector*.u_collar.fail", "gen_sum*.u_collar.fail"]
+reason = "the collars' fail bits hold while BIST done is high, and ring_clk captures them on the synchronised rising edge of done"
+
+# asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "each reset pin enters both domains through a two-flop reset synchroniser of its own"

@@ -39,6 +39,7 @@ path = os.environ.get("CHECK_DESIGN", "")
 utilization = setting("TILE_UTILIZATION")
 aspect = setting("TILE_ASPECT")
 chain_count = setting("TILE_SCAN_CHAINS", int)
+macro_count = setting("TILE_MACRO_COUNT", int)
 halo_x = setting("MACRO_ROWS_HALO_X")
 halo_y = setting("MACRO_ROWS_HALO_Y")
 top_layer = os.environ.get("MAX_ROUTING_LAYER", "")
@@ -96,8 +97,8 @@ else:
     passed("slvt", f"{share:.1f}% of {len(logic)} cells are SLVT")
 
 # macros: count, orientation, pin edge facing a channel, keep-outs
-if len(macros) != 24:
-    fail("macros", f"{len(macros)} macros, not 24")
+if len(macros) != macro_count:
+    fail("macros", f"{len(macros)} macros, not {macro_count}")
 boxes = []
 for inst in macros:
     box = inst.getBBox()

@@ -60,3 +60,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# supply pins of the tree and repair buffers
+global_connect
