@@ -80,3 +80,14 @@ xprop-bad:
 	  --work $(XPROP_BAD)/unknown_input > $(XPROP_BAD)/unknown_input.log 2>&1
 	grep "xprop: unknown samples" $(XPROP_BAD)/unknown_input.log
 	grep "xprop: FAIL unknown control outputs" $(XPROP_BAD)/unknown_input.log
+
+# layout pictures for runs/, from the placed and the final database
+.PHONY: pictures
+
+pictures: runs/placed.png runs/final.png
+
+runs/%.png: flow/scripts/layout_image.tcl
+	mkdir -p build/pictures
+	IMAGE_DB=$(FLOW_RESULTS)/$(if $(filter placed,$*),3_place,6_final).odb IMAGE_RESOLUTION=0.2 \
+	  IMAGE_PNG=build/pictures/$*.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $< > build/pictures/$*.log 2>&1
+	convert build/pictures/$*.png -resize 640x -colors 64 $@

@@ -186,7 +186,8 @@ def run_job(job, rows=MAX_ROWS):
         raise ValueError("weight stream length disagrees with the job")
     formed, errors = form_blocks(job)
     views = {"any_group": False, "selected_group": False}
-    for r_limit in (6, 8):
+    limits = sorted({rows, MAX_ROWS})
+    for r_limit in limits:
         views[f"pe_full_{r_limit}"] = False
         views[f"pe_all_{r_limit}"] = False
 
@@ -216,7 +217,7 @@ def run_job(job, rows=MAX_ROWS):
                         value, index = entries[r][c]
                         group = groups[job.lane_of(c)]
                         seen = count_index(group, index)
-                        for r_limit in (6, 8):
+                        for r_limit in limits:
                             if r < r_limit and seen > 1:
                                 views[f"pe_all_{r_limit}"] = True
                                 if value != 0:

@@ -26,14 +26,14 @@ step function signoff run signoff/spmv_tile.toml --only lock,design,bench,mutant
 
 # flow through placement, which stops on an unconstrained endpoint, an unmatched
 # constraint, an illegal macro or an unconnected supply
-step place make place NUM_CORES=8
+step place make place NUM_CORES=4
 
 # constraints and taps of the placed database in every mode
 step early signoff run signoff/spmv_tile.toml --early build/flow/results/asap7/spmv_tile/base/3_place.odb --out build/signoff/early -j 8
 
 # floorplan and scan targets, and the same check on a bad floorplan
-step floorplan make flow-check NUM_CORES=8
-step floorplan_bad make flow-check-bad NUM_CORES=8
+step floorplan make flow-check NUM_CORES=4
+step floorplan_bad make flow-check-bad NUM_CORES=4
 
 # scan shift through every chain and no unknown control output after reset,
 # each also on a bad input

@@ -98,3 +98,16 @@ reason = "the collars' fail bits hold while BIST done is high, and ring_clk capt
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "each reset pin enters both domains through a two-flop reset synchroniser of its own"
+
+# scan is stitched after global placement; the functional comparison holds shift off
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches 16 chains after global placement"
+
+# power from the steady part of the sustained workload
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"

@@ -5,7 +5,18 @@ module spmv_tile_tb;
   localparam logic [23:0] FAULT_MACROS = 24'h440004;
   localparam int FAULT_BIT = 21;
 
-  localparam int MAX_JOBS = 16;
+  // faults that only the last March element reads, in the fifth write of the top word of vector macro 17
+  // and running-sum macro 21
+  localparam logic [23:0] LAST_READ_MACROS = 24'h220000;
+
+  // the first March operation comes about 11 clk cycles after the last byte of BIST_START, and each group of
+  // macros takes 10 x 128 cycles; a scan_en window opens 16 cycles before a group and closes 40 into it
+  localparam int BIST_FIRST_OPERATION = 11;
+  localparam int BIST_GROUP_CYCLES = 1280;
+  localparam int SCAN_WINDOW_BEFORE = 16;
+  localparam int SCAN_WINDOW_AFTER = 40;
+
+  localparam int MAX_JOBS = 48;
   localparam int JOB_WORDS = 8;
   localparam int REQUEST_GUARD = 16;
   localparam int RING_TIMEOUT = 64;
@@ -144,10 +155,18 @@ module spmv_tile_tb;
   end
 
   // ring_clk starts at an offset so that its edges drift against clk
+  bit ring_clock_held = 1'b0;
+  bit ring_clock_stopped = 1'b0;
+
   initial begin
     #1.3;
     forever begin
       #2.0 ring_clk = ~ring_clk;
+      if (ring_clock_held && ring_clk) begin
+        ring_clock_stopped = 1'b1;
+        wait (!ring_clock_held);
+        ring_clock_stopped = 1'b0;
+      end
     end
   end
 
@@ -168,7 +187,7 @@ module spmv_tile_tb;
 
   // cases
 
-  logic [31:0] job_table [0:JOB_WORDS * MAX_JOBS];
+  logic [31:0] job_table [0:JOB_WORDS * MAX_JOBS + 1];
   logic [255:0] weight_memory [0:2047];
   logic [67:0] vector_memory [0:4095];
   logic [255:0] sum_memory [0:255];
@@ -178,7 +197,7 @@ module spmv_tile_tb;
   int sum_base [MAX_JOBS];
 
   function automatic int job_field(input int job, input int field);
-    return int'(job_table[1 + JOB_WORDS * job + field]);
+    return int'(job_table[2 + JOB_WORDS * job + field]);
   endfunction
 
   function automatic int job_passes(input int job);
@@ -225,6 +244,10 @@ module spmv_tile_tb;
     if (job_count < 1 || job_count > MAX_JOBS) begin
       fail($sformatf("case file %s holds %0d jobs", suite, job_count));
     end
+    if (int'(job_table[1]) != rows) begin
+      fail($sformatf("%s cases are made for ROWS %0d and the ID reads ROWS %0d (model/make_cases.py --rows %0d)",
+                     suite, job_table[1], rows, rows));
+    end
     weights = 0;
     vectors = 0;
     sums = 0;
@@ -267,15 +290,6 @@ module spmv_tile_tb;
   logic [15:0] ring_errors_possible = '0;
   bit sum_held = 1'b0;
   logic [255:0] sum_held_data;
-
-  function automatic logic [255:0] row_mask();
-    logic [255:0] mask;
-    mask = '0;
-    for (int r = 0; r < rows; r++) begin
-      mask[32 * r +: 32] = '1;
-    end
-    return mask;
-  endfunction
 
   function automatic int outstanding_sums();
     int count;
@@ -369,7 +383,7 @@ module spmv_tile_tb;
           fail($sformatf("sum beat %h with no total expected", sum_data));
         end
         item = sum_expect.pop_front();
-        wanted = sum_memory[item.index] & row_mask();
+        wanted = sum_memory[item.index];
         if (sum_data !== wanted) begin
           fail($sformatf("job %0d sum beat %0d: got %h, expected %h", tag_job[item.tag],
                          item.index - sum_base[tag_job[item.tag]], sum_data, wanted));
@@ -473,6 +487,10 @@ module spmv_tile_tb;
       end
     end
   end
+
+  function automatic int cycles_since(input realtime start);
+    return $rtoi(($realtime - start) / period_ns);
+  endfunction
 
   function automatic int ring_cycles_since(input realtime start, input realtime stop);
     return $rtoi((stop - start) / 4.0 + 0.5);
@@ -615,6 +633,15 @@ module spmv_tile_tb;
     ring_write(ADDRESS_BEATS_HI, 16'(job_vector_beats(job) >> 16));
     ring_write(ADDRESS_XBAR, 16'(job_xbar(job)));
   endtask
+
+  function automatic bit same_registers(input int job, input int other);
+    for (int field = 0; field < 5; field++) begin
+      if (job_field(job, field) != job_field(other, field)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
 
   task automatic queue_beats(input int job);
     for (int i = 0; i < job_weight_beats(job); i++) begin
@@ -1019,7 +1046,10 @@ module spmv_tile_tb;
     vector_gap_percent = 10;
     sum_stall_percent = 25;
     for (int j = 0; j < job_count; j++) begin
-      run_job(j);
+      if (j == 0 || !same_registers(j, j - 1)) begin
+        write_job(j);
+      end
+      start_job(j, ACCEPT);
       wait_done($sformatf("malformed job %0d", j), 12000);
       clear_errors();
     end
@@ -1059,6 +1089,21 @@ module spmv_tile_tb;
       start_job(2, ACCEPT, 1'b0, 1'b1, read_gap);
       wait_done($sformatf("C with a STATUS read %0d idle cycles after START", read_gap), 8000);
     end
+
+    // clk is held low so that a CLEAR stays in flight, which must hide the DONE of job C
+    clock_held = 1'b1;
+    request(REQUEST_CLEAR);
+    read_status(status);
+    if (!status[BUSY] || status[DONE]) begin
+      fail($sformatf("STATUS %h with a CLEAR in flight after job C", status));
+    end
+    ring_idle(4);
+    clock_held = 1'b0;
+    guard();
+    read_status(status);
+    if (status[BUSY] || !status[DONE]) begin
+      fail($sformatf("STATUS %h after a CLEAR that followed job C", status));
+    end
     clear_errors();
 
     // the east port stalls until the north port stops taking beats, so every store of job D fills
@@ -1080,14 +1125,24 @@ module spmv_tile_tb;
           fail("the north port kept taking beats with the east port stalled");
         end
       end
-      $display("east stall: the north port stopped with %0d of %0d beats of job D taken",
-               vector_accepted - (vector_allowed - job_vector_beats(3)), job_vector_beats(3));
+      taken = vector_accepted - (vector_allowed - job_vector_beats(3));
+      $display("east stall: the north port stopped with %0d of %0d beats of job D taken", taken,
+               job_vector_beats(3));
+
+      // the array stops inside the first vector bank, so the second one must fill before the port stops
+      if (taken < 512) begin
+        fail($sformatf("the north port stopped after %0d beats of job D with a vector bank still free", taken));
+      end
     end
     sum_stall_percent = 0;
     wait_done("D", 8000);
 
-    sum_stall_percent = 20;
+    // every block of job E sends, so each start must find an output FIFO place while the east port stalls
+    sum_stall_percent = 100;
     run_job(4);
+    wait_taken("E", 4000);
+    repeat (200) @(posedge clk);
+    sum_stall_percent = 20;
     wait_done("E", 8000);
   endtask
 
@@ -1258,6 +1313,66 @@ module spmv_tile_tb;
     end
   endtask
 
+  // test mode puts the ring node on clk, so a read is answered with ring_clk stopped high
+  task automatic read_in_test_mode();
+    packet_bytes_t bytes;
+    packet_bytes_t wanted;
+    byte_t reply[$];
+    longint last_byte;
+    longint first_out;
+    longint start;
+    bytes = packet(8'h00, 8'h00, ADDRESS_ID, 16'h0000);
+    wanted = packet(8'h80, 8'h00, ADDRESS_ID, 16'h5300 + 16'(rows));
+    ring_clock_held = 1'b1;
+    wait (ring_clock_stopped);
+
+    // switch while both clocks are high, so the ring domain sees no short pulse
+    @(posedge clk);
+    #0.1;
+    test_mode = 1'b1;
+    repeat (4) @(posedge clk);
+    for (int i = 0; i < 5; i++) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data <= bytes[i];
+      @(posedge clk);
+    end
+    ring_in_valid <= 1'b0;
+    ring_in_data <= 8'($urandom);
+    last_byte = cycle;
+
+    start = cycle;
+    while (reply.size() == 0 || ring_out_valid) begin
+      if (ring_out_valid) begin
+        if (reply.size() == 0) begin
+          first_out = cycle;
+        end
+        reply.push_back(ring_out_data);
+      end
+      if (cycle - start > RING_TIMEOUT) begin
+        fail("no reply to a read in test mode with ring_clk stopped");
+      end
+      @(posedge clk);
+    end
+    if (reply.size() != 5) begin
+      fail($sformatf("test mode: reply burst of %0d bytes", reply.size()));
+    end
+    for (int i = 0; i < 5; i++) begin
+      if (reply[i] !== wanted[i]) begin
+        fail($sformatf("test mode: reply byte %0d is %h, expected %h", i, reply[i], wanted[i]));
+      end
+    end
+    if (first_out - last_byte != longint'(ring_latency)) begin
+      fail($sformatf("test mode: reply %0d clk cycles after the last byte, %0d ring cycles in func",
+                     first_out - last_byte, ring_latency));
+    end
+
+    repeat (4) @(posedge clk);
+    #0.1;
+    test_mode = 1'b0;
+    ring_clock_held = 1'b0;
+    expect_register(ADDRESS_ID, 16'h5300 + 16'(rows), "ID after test mode");
+  endtask
+
   // ring node on its own
 
   packet_bytes_t sent[$];
@@ -1311,6 +1426,15 @@ module spmv_tile_tb;
     end
     expect_register(ADDRESS_PASSES, 16'h0034, "PASSES after writes to unlisted addresses");
     expect_register(ADDRESS_XBAR, 16'h001B, "XBAR after writes to unlisted addresses");
+    read_status(status);
+    ring_write(ADDRESS_ID, 16'hBEEF);
+    ring_write(ADDRESS_STATUS, 16'hFFFF);
+    ring_write(ADDRESS_BIST_LO, 16'hFFFF);
+    ring_write(ADDRESS_BIST_HI, 16'hFFFF);
+    expect_register(ADDRESS_ID, 16'h5300 + 16'(rows), "ID after a write to it");
+    expect_register(ADDRESS_STATUS, status, "STATUS after a write to it");
+    expect_register(ADDRESS_BIST_LO, 16'h0000, "BIST_RESULT_LO after a write to it");
+    expect_register(ADDRESS_BIST_HI, 16'h0000, "BIST_RESULT_HI after a write to it");
 
     // responses pass unchanged, other hop counts are decremented
     ring_send_packet(packet(8'h80, 8'h00, ADDRESS_PASSES, 16'h0077));
@@ -1369,6 +1493,7 @@ module spmv_tile_tb;
     wait (sent_time.size() >= 8);
     ring_expect(packet(8'h00, 8'h02, ADDRESS_ID, 16'hCAFE), sent_time[7], "last of a packet train");
     ring_expect_nothing(8, "after a packet train");
+    read_in_test_mode();
 
     // illegal sizes and values that are no request
     ring_write(ADDRESS_PASSES, 16'h0000);
@@ -1533,11 +1658,22 @@ module spmv_tile_tb;
     check_bist(FAULT_MACROS, "BIST with a planted fault");
 
     // every collar must flag its own macro
-    sram_fault::target = "u_collar";
+    sram_fault::remove_all();
+    sram_fault::plant("u_collar", FAULT_BIT, 1'b1);
     request(REQUEST_BIST);
     started = ring_last_byte;
     wait_bist(started, "BIST with a fault in every macro", bist_cycles);
     check_bist('1, "BIST with a fault in every macro");
+
+    // the last reads of the run must still be compared before it ends
+    sram_fault::remove_all();
+    sram_fault::plant("gen_vector[1].", 5, 1'b1, 255, 5);
+    sram_fault::plant("gen_sum[1].", 40, 1'b1, 127, 5);
+    request(REQUEST_BIST);
+    started = ring_last_byte;
+    wait_bist(started, "BIST with faults in the last element", bist_cycles);
+    check_bist(LAST_READ_MACROS, "BIST with faults in the last element");
+    sram_fault::remove_all();
   endtask
 
   // BIST from the ring, refused during a job, cut by each reset
@@ -1636,6 +1772,59 @@ module spmv_tile_tb;
 
     run_job(2);
     wait_done("job after the BIST runs", 8000);
+    bist_with_scan_windows(2);
+  endtask
+
+  // scan_en keeps every macro clock off, so a window of it over the first March element of each group keeps
+  // the words that the last job left there, and a macro that holds such a word must fail
+  task automatic bist_with_scan_windows(input int job);
+    logic [23:0] failing;
+    logic [23:0] results;
+    logic [15:0] low;
+    logic [15:0] high;
+    logic [255:0] total;
+    int bist_cycles;
+    int group_start;
+    realtime started;
+    failing = '0;
+    for (int r = 0; r < rows; r++) begin
+      failing[2 * r] = 1'b1;
+      failing[2 * r + 1] = 1'b1;
+    end
+    total = sum_memory[sum_base[job] + job_sum_beats(job) - 1];
+    for (int m = 0; m < (rows + 1) / 2; m++) begin
+      failing[20 + m] = total[64 * m +: 64] != 0;
+    end
+
+    request(REQUEST_BIST);
+    started = ring_last_byte;
+    for (int group = 0; group < 3; group++) begin
+      group_start = BIST_FIRST_OPERATION + BIST_GROUP_CYCLES * group;
+      while (cycles_since(started) < group_start - SCAN_WINDOW_BEFORE) begin
+        @(posedge clk);
+      end
+      #0.1;
+      scan_en = 1'b1;
+      while (cycles_since(started) < group_start + SCAN_WINDOW_AFTER) begin
+        @(posedge clk);
+      end
+      #0.1;
+      scan_en = 1'b0;
+    end
+    wait_bist(started, "BIST with scan_en windows", bist_cycles);
+    ring_read(ADDRESS_BIST_LO, low);
+    ring_read(ADDRESS_BIST_HI, high);
+    results = {high[7:0], low};
+
+    // the job's vector beats sit at the start of one bank, which the ports do not show
+    if (results[19:16] != 4'b0011 && results[19:16] != 4'b1100) begin
+      fail($sformatf("BIST with scan_en windows: vector macro results %b, expected one bank to fail",
+                     results[19:16]));
+    end
+    results[19:16] = 4'b0000;
+    if (results !== failing) begin
+      fail($sformatf("BIST with scan_en windows: results %h, expected %h with 16 to 19 aside", results, failing));
+    end
   endtask
 
   // main
@@ -1651,9 +1840,7 @@ module spmv_tile_tb;
       end
     join_none
     if (test_name == "ring") begin
-      sram_fault::target = FAULT_TARGET;
-      sram_fault::stuck_bit = FAULT_BIT;
-      sram_fault::stuck_value = 1'b1;
+      sram_fault::plant(FAULT_TARGET, FAULT_BIT, 1'b1);
     end
     start_up();
     case (test_name)

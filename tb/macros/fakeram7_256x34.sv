@@ -8,24 +8,16 @@ module fakeram7_256x34 (
 );
 
   logic [34-1:0] memory [0:256-1];
-  logic [34-1:0] stored;
-  string path;
+  sram_fault::tracker fault;
 
-  initial path = $sformatf("%m");
+  initial fault = new($sformatf("%m"));
 
   // a write stores wd_in whole; a read updates rd_out on the edge and the
   // output is undefined after a write, so nothing may rely on it
-  always_comb begin
-    stored = wd_in;
-    if (sram_fault::selects(path)) begin
-      stored[sram_fault::stuck_bit] = sram_fault::stuck_value;
-    end
-  end
-
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
-        memory[addr_in] <= stored;
+        memory[addr_in] <= 34'(fault.store(int'(addr_in), 64'(wd_in)));
         rd_out <= 'x;
       end
       else begin

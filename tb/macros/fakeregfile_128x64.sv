@@ -11,23 +11,15 @@ module fakeregfile_128x64 (
 );
 
   logic [63:0] memory [0:127];
-  logic [63:0] stored;
-  string path;
+  sram_fault::tracker fault;
 
-  initial path = $sformatf("%m");
+  initial fault = new($sformatf("%m"));
 
   // a mask bit of one writes that bit; a read on the same edge as a write
   // to the same word returns the old word
-  always_comb begin
-    stored = (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-    if (sram_fault::selects(path)) begin
-      stored[sram_fault::stuck_bit] = sram_fault::stuck_value;
-    end
-  end
-
   always @(posedge wclk) begin
     if (wen_in) begin
-      memory[waddr_in] <= stored;
+      memory[waddr_in] <= fault.store(int'(waddr_in), (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in));
     end
   end
 

@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner (SS, 0.63 V, 100 C) against 909 ps, hold at the fast corner. Figures
+before the clock tree use ideal clocks. A record of each run is beside this
+table.
+
+========================== ======= ============ ======== ========= ======== ========= =========== =====================
+Run                        Commit  Stage        WNS (ps) TNS (ps)  Hold     Overflow  DRC markers Area (um2)
+========================== ======= ============ ======== ========= ======== ========= =========== =====================
+01 first synthesis         bdb342e synthesis    .        .         .        .         .           15,959 (ROWS = 8)
+02 trial placement, ROWS 8 b0d0b6e placement    +44      0         -16.9    1.51%     not run     17,250 (54%)
+03 placement, ROWS 6       7857c76 placement    +60      0         -12.9    0.24%     not run     14,137 (53.1%)
+========================== ======= ============ ======== ========= ======== ========= =========== =====================
+
+Overflow is the share of overflowed tiles in global placement's congestion
+estimate. Area is the design area that the flow reports, macros included.
