@@ -4,7 +4,7 @@ PYTHON ?= python3
 
 include flow/flow.mk
 
-.PHONY: all cases bench mutants coverage early signoff ci clean
+.PHONY: all cases bench mutants coverage early signoff flow-check-final ci clean
 
 all: finish
 
@@ -24,9 +24,13 @@ coverage:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early -j $(SIGNOFF_CORES)
 
-# the whole sign-off on the routed database
+# the whole sign-off on the routed database, then the project's own checks
 signoff: finish
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	SIGNOFF_CORES=$(SIGNOFF_CORES) bash scripts/signoff.sh
+
+# floorplan and scan targets on the final database
+flow-check-final: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_HOOKS)/check_floorplan.py CHECK_DESIGN=$<
 
 ci:
 	bash scripts/ci.sh
