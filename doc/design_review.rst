@@ -7,8 +7,9 @@ review. Cases C1 to C6 were worked against the corrected plan afterwards. Every
 fix below is part of the specification.
 
 Each row names the testbench run (``+test=...``) or flow run that covers it.
-All testbench runs pass on the RTL at ``ROWS`` = 6. The flow runs and the
-scan shift simulation named here have not been run yet on the 6-row tile.
+All testbench runs pass on the RTL at ``ROWS`` = 6. The status of the flow
+items is that of the placed and clock-tree runs of the 6-row tile; the routed
+run is not judged here yet.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +118,7 @@ scan shift simulation named here have not been run yet on the 6-row tile.
        by scan_en low.
      - scan shift simulation of the scan-inserted netlist, no macro clock
        edge while scan_en is high
-     - not yet run
+     - passed on the placed database (22 macro clock pins, no change)
    * - R11
      - ROWS 6 with 8-row partitions: rows 8p + 6 and 8p + 7 are never
        computed.
@@ -136,7 +137,9 @@ scan shift simulation named here have not been run yet on the 6-row tile.
        repair are allowed and budgeted, about two an input, in the channels.
      - placed run and routed run, hold at FF on macro inputs and the buffer
        count there
-     - not yet run
+     - clock tree runs: hold met at FF; with a 15 ps margin about 230 hold
+       buffers fed macro inputs (64 direct, about 170 through the collar
+       mux); routed run not judged yet
    * - R13
      - In the 8-row plan the west band covers 129.6 of 151.9 um and the east
        band 134.4, so most of the 258 pins of each edge stand behind macro
@@ -144,7 +147,8 @@ scan shift simulation named here have not been run yet on the 6-row tile.
      - minor
      - West and east pins on M6, port registers at the band's inner edge.
      - floorplan check of pin layers and sides, placed run for the port paths
-     - not yet run
+     - floorplan check passed on the placed database (642 pins on their
+       sides and layers); port paths met at SS after the clock tree
    * - C1
      - A read reply leaves its target with hop count zero, and the next tile
        takes it as a read of its own register and replaces the data.
@@ -170,7 +174,8 @@ scan shift simulation named here have not been run yet on the 6-row tile.
      - A capture scenario (test_mode 1, scan_en 0, both domains on the 5 ns
        clk) is repaired by the flow and timed at sign-off for setup and hold.
      - routed run, capture scenario at SS and FF
-     - not yet run
+     - constraints pass the early sign-off in the capture mode; routed timing
+       not judged yet
    * - C4
      - Chained jobs: a status read after the second START can show the first
        job's DONE, and the second job is taken as finished.
