@@ -19,12 +19,13 @@ FLOW_RTL    := $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json,sys; pr
 FLOW_CONFIG := $(FLOW_DESIGN) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/constraints/flow.sdc
 FLOW_HOOKS   = $(FLOW_ROOT)/flow/scripts
 
-.PHONY: synth floorplan place cts route finish flow-check flow-check-bad
+.PHONY: synth floorplan place cts grt route finish flow-check flow-check-bad
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.checked
 cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 finish: $(FLOW_RESULTS)/6_final.odb
 
@@ -51,8 +52,12 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.checked $(FLOW_CONFIG) $(FLOW
   $(FLOW_HOOKS)/cts_post.tcl
 	$(ORFS) do-cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG)
-	$(ORFS) do-route
+# global route stands alone, so that overflow and timing are judged before detailed routing
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG)
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_CONFIG)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) $(FLOW_HOOKS)/final_pre.tcl
 	$(ORFS) do-finish do-gds

@@ -35,8 +35,14 @@ foreach {name inst} [array get leaf] {
   }
 }
 
-# each macro gate takes the input net of its nearest leaf buffer, so that the gate stands in
-# for the leaf buffer and the macro is clocked with the flops around it
+# the macro gates take a stronger cell than the RTL's, since each drives a 25 fF clock pin
+set gate_master [[ord::get_db] findMaster $::env(TILE_MACRO_CLOCK_GATE)]
+foreach gate $macro_clock_gates {
+  $gate swapMaster $gate_master
+}
+
+# taps for each gate: the input nets of its nearest leaf buffer and of the three buffers above it
+array unset taps
 foreach gate $macro_clock_gates {
   lassign [$gate getLocation] gate_x gate_y
   set nearest {}
@@ -49,9 +55,76 @@ foreach gate $macro_clock_gates {
       set best $distance
     }
   }
-  [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+  set taps($gate) {}
+  set buffer $nearest
+  while { [llength $taps($gate)] < 4 } {
+    set net [[$buffer findITerm A] getNet]
+    lappend taps($gate) $net
+    if { $net eq $clock_port_net } {
+      break
+    }
+    set buffer [[$net getFirstOutput] getInst]
+  }
 }
-puts "clock: [llength $macro_clock_gates] macro clock gates hung on [llength $leaves] leaf buffers"
+
+proc macro_clock_pin { gate } {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+
+# each macro is to be clocked a little ahead of the flops that launch into it, because its
+# inputs need 50 ps of hold. The target is their mean clock arrival at the fast corner, less the lead
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+array unset target
+foreach gate $macro_clock_gates {
+  set macro [get_cells -of_objects [macro_clock_pin $gate]]
+  set inputs {}
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if { ![get_property $pin is_register_clock] } {
+      lappend inputs $pin
+    }
+  }
+  set arrivals {}
+  foreach flop [get_fanin -to $inputs -flat -startpoints_only -only_cells] {
+    set clock_pins [get_pins -of_objects $flop -filter "is_register_clock == 1"]
+    if { [llength $clock_pins] && [get_full_name $flop] ne [get_full_name $macro] } {
+      lappend arrivals [get_property [lindex $clock_pins 0] arrival_min_rise]
+    }
+  }
+  set target($gate) [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $::env(TILE_MACRO_CLOCK_LEAD) }]
+}
+
+# try each gate on its taps, one level at a time, and keep the tap that comes nearest the target
+array unset chosen
+for { set level 0 } { $level < 4 } { incr level } {
+  foreach gate $macro_clock_gates {
+    set net [lindex $taps($gate) [expr { min($level, [llength $taps($gate)] - 1) }]]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $net
+  }
+  estimate_parasitics -placement
+  foreach gate $macro_clock_gates {
+    set error [expr { abs([get_property [macro_clock_pin $gate] arrival_min_rise] - $target($gate)) }]
+    if { ![info exists chosen($gate)] || $error < [lindex $chosen($gate) 1] } {
+      set chosen($gate) [list $level $error]
+    }
+  }
+}
+foreach gate $macro_clock_gates {
+  set level [lindex $chosen($gate) 0]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect [lindex $taps($gate) [expr { min($level, [llength $taps($gate)] - 1) }]]
+}
+estimate_parasitics -placement
+foreach gate $macro_clock_gates {
+  puts [format "clock: %s on a tap %d levels above the leaves, %.1f ps against a target of %.1f ps" \
+    [$gate getName] [lindex $chosen($gate) 0] [get_property [macro_clock_pin $gate] arrival_min_rise] \
+    $target($gate)]
+}
 
 # port budgets count from the built tree
 set ::clock_tree_built 1
