@@ -59,28 +59,61 @@ proc macro_size { inst } {
   return [list [expr { [$master getWidth] / double($dbu) }] [expr { [$master getHeight] / double($dbu) }]]
 }
 
-proc put_macro { inst x y orientation } {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set x [expr { round($x * $dbu) / double($dbu) }]
-  set y [expr { round($y * $dbu) / double($dbu) }]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+# a macro pin is a 24 nm square on M4 at the pin edge, and the router reaches it only from the
+# M4 track and the M5 track through its centre. Each macro therefore moves onto those tracks: x by
+# less than a track toward the given side, y down to a row boundary where its pins meet M4 tracks
+proc put_macro { inst x y orientation {side east} } {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+  set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+  set pitch_y [expr { [lindex $m4_tracks 1] - [lindex $m4_tracks 0] }]
+  set pitch_x [expr { [lindex $m5_tracks 1] - [lindex $m5_tracks 0] }]
+  set row_origin [[$block getCoreArea] yMin]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+  set master [$inst getMaster]
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] eq "SIGNAL" } {
+      set pin [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+      break
+    }
+  }
+  set pin_x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+  set pin_y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+  if { $orientation eq "MY" } {
+    set pin_x [expr { [$master getWidth] - $pin_x }]
+  }
+
+  set x [expr { round($x * $dbu) }]
+  set offset [expr { ($x + $pin_x - [lindex $m5_tracks 0]) % $pitch_x }]
+  if { $offset && $side eq "east" } {
+    set x [expr { $x + $pitch_x - $offset }]
+  } else {
+    set x [expr { $x - $offset }]
+  }
+  set y [expr { $row_origin + $row_height * int(floor((round($y * $dbu) - $row_origin) / double($row_height))) }]
+  for { set step 0 } { ($y + $pin_y - [lindex $m4_tracks 0]) % $pitch_y } { incr step } {
+    if { $step == $pitch_y } {
+      utl::error FLW 906 "macros: no row puts the pins of [$inst getName] on M4 tracks"
+    }
+    set y [expr { $y - $row_height }]
+  }
+
+  place_macro -macro_name [$inst getName] -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+    -orientation $orientation -exact
   $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr { $value / double($dbu) } }]
 }
 
-# rows snap a macro's lower edge onto the row grid
-set row 0.27
-proc snap { value origin step } {
-  return [expr { $origin + $step * floor(($value - $origin) / $step + 1e-6) }]
-}
-
-# west band
+# west band, stacked from the north
 lassign [macro_size $macro(weight_4)] weight_width weight_height
 set members [dict get $bands west]
-set stack_height [expr { [llength $members] / 2 * $weight_height }]
-set y [snap [expr { ($core_y0 + $core_y1 + $stack_height) / 2 }] $core_y0 $row]
+set y [expr { ($core_y0 + $core_y1 + [llength $members] / 2 * $weight_height) / 2 }]
 foreach {kind index} $members {
-  set y [expr { $y - $weight_height }]
-  put_macro $macro(${kind}_$index) $core_x0 $y MY
+  set y [lindex [put_macro $macro(${kind}_$index) $core_x0 [expr { $y - $weight_height }] MY] 1]
 }
 set band_start [expr { $core_x0 + $weight_width + $channel }]
 
@@ -88,43 +121,35 @@ set band_start [expr { $core_x0 + $weight_width + $channel }]
 proc put_pairs { keys x y } {
   upvar macro macro channel channel
   foreach {left_kind left_index right_kind right_index} $keys {
-    set left $macro(${left_kind}_$left_index)
-    set right $macro(${right_kind}_$right_index)
-    set width [lindex [macro_size $left] 0]
-    put_macro $left $x $y MY
-    set x [expr { $x + $width + $channel }]
-    put_macro $right $x $y R0
-    set x [expr { $x + [lindex [macro_size $right] 0] }]
+    set x [lindex [put_macro $macro(${left_kind}_$left_index) $x $y MY] 2]
+    set x [lindex [put_macro $macro(${right_kind}_$right_index) [expr { $x + $channel }] $y R0] 2]
   }
   return $x
 }
 
 # north band
-set y [snap [expr { $core_y1 - $weight_height }] $core_y0 $row]
-set north_end [put_pairs [dict get $bands north_weight] $band_start $y]
+set north_end [put_pairs [dict get $bands north_weight] $band_start [expr { $core_y1 - $weight_height }]]
 
 lassign [macro_size $macro(vector_0)] vector_width vector_height
 lassign [macro_size $macro(sum_0)] sum_width sum_height
 set vector_span [expr { 4 * $vector_width + 2 * $channel }]
 set east_limit [expr { $core_x1 - $sum_width - $channel }]
-set x [expr { ($north_end + $channel + $east_limit - $vector_span) / 2 }]
-set y [snap [expr { $core_y1 - $vector_height }] $core_y0 $row]
-set vector_end [put_pairs [dict get $bands north_vector] $x $y]
+set vector_start [expr { ($north_end + $channel + $east_limit - $vector_span) / 2 }]
+set vector_end [put_pairs [dict get $bands north_vector] $vector_start [expr { $core_y1 - $vector_height }]]
 
 # south band
 set south_end [put_pairs [dict get $bands south] $band_start $core_y0]
 
-# east band
+# east band, stacked from the north
 set members [dict get $bands east]
-set stack_height [expr { [llength $members] / 2 * $sum_height }]
-set y [snap [expr { ($core_y0 + $core_y1 + $stack_height) / 2 }] $core_y0 $row]
+set y [expr { ($core_y0 + $core_y1 + [llength $members] / 2 * $sum_height) / 2 }]
 foreach {kind index} $members {
-  set y [expr { $y - $sum_height }]
-  put_macro $macro(${kind}_$index) [expr { $core_x1 - $sum_width }] $y R0
+  set y [lindex [put_macro $macro(${kind}_$index) [expr { $core_x1 - $sum_width }] \
+    [expr { $y - $sum_height }] R0 west] 1]
 }
 
 # the bands must leave their channels open
-if { $x < $north_end + $channel || $vector_end > $east_limit || $south_end > $east_limit } {
+if { $vector_start < $north_end + $channel || $vector_end > $east_limit || $south_end > $east_limit } {
   utl::error FLW 904 [format "macros: bands do not fit a core of %.1f x %.1f um" \
     [expr { $core_x1 - $core_x0 }] [expr { $core_y1 - $core_y0 }]]
 }

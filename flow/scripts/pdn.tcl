@@ -22,11 +22,44 @@ for { set i 1 } { $i < [llength $m7_tracks] } { incr i 3 } {
 set m7_offset [expr { ([lindex $m7_tracks $i] - $core_x0) / double($dbu) }]
 set m7_pitch [expr { 84 * ([lindex $m7_tracks 1] - [lindex $m7_tracks 0]) / double($dbu) }]
 
+# M5 straps keep clear of the macros' pin columns, since a pin at a macro's edge is reached only
+# through the M5 track above it. The offset is the first one on the M5 track pitch, from the
+# platform's 0.300 um on, that leaves every column outside a strap pair and a track either side
+set m5_pitch 5.4
+set m5_tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]] getGridX]
+set m5_track_pitch [expr { ([lindex $m5_tracks 1] - [lindex $m5_tracks 0]) / double($dbu) }]
+set core_x0 [expr { [[$block getCoreArea] xMin] / double($dbu) }]
+set columns {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    set edge [expr { [$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin] }]
+    lappend columns [expr { $edge / double($dbu) - $core_x0 }]
+  }
+}
+for { set m5_offset 0.300 } { $m5_offset < 0.300 + $m5_pitch } { set m5_offset [expr { $m5_offset + $m5_track_pitch }] } {
+  set clear 1
+  foreach column $columns {
+    set position [expr { fmod($column - $m5_offset + 2 * $m5_pitch, $m5_pitch) }]
+    if { $position < 0.252 + 2 * $m5_track_pitch || $position > $m5_pitch - 0.06 - 2 * $m5_track_pitch } {
+      set clear 0
+      break
+    }
+  }
+  if { $clear } {
+    break
+  }
+}
+if { !$clear } {
+  utl::error FLW 920 "pdn: no M5 strap offset clears the macro pin columns"
+}
+puts [format "pdn: M5 straps from %.3f um" $m5_offset]
+
 # core grid
 define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
+add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
 add_pdn_stripe -grid {top} -layer {M7} -width $m7_width -spacing $m7_width -pitch $m7_pitch \
   -offset $m7_offset
