@@ -363,7 +363,7 @@ def simulate(simulation_netlist, cell_paths, chains, clock_pin_count, work, time
     image = work / "scan_shift.vvp"
     compile_command = [
         "iverilog", "-g2012", "-o", str(image), "-s", "scan_shift_tb", "-I", str(work),
-        str(ROOT / "tb/sram_fault.sv"),
+        str(ROOT / "tests/sim/sram_fault_none.sv"),
         *[str(ROOT / name) for name in MACRO_MODELS],
         *[str(path) for path in cell_paths],
         str(HERE / "scan_flops.sv"),

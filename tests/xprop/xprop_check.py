@@ -64,7 +64,7 @@ def main():
         else:
             design_files = [ROOT / name for name in design["files"]]
             print(f"xprop: RTL of {design['top']}")
-        sources = [ROOT / "tb/sram_fault.sv", *macros, *cells, *design_files]
+        sources = [ROOT / "tests/sim/sram_fault_none.sv", *macros, *cells, *design_files]
         for path in sources:
             if not path.is_file():
                 fail(f"no source at {path}")
