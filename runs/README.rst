@@ -14,6 +14,7 @@ Run                        Commit  Stage        WNS (ps) TNS (ps)  Hold     Over
 03 placement, ROWS 6       7857c76 placement    +60      0         -12.9    0.24%     not run     14,137 (53.1%)
 04 clock tree, third run   d70c760 clock tree   +19.3    0         +9.1     .         not run     .
 05 global route            d70c760 global route +11.0    0         +9.2     0         not run     .
+06 global route, pins fix  32f3255 global route +4.0     0         +10.0    0         not run     .
 ========================== ======= ============ ======== ========= ======== ========= =========== =====================
 
 Overflow is the share of overflowed tiles in global placement's congestion
