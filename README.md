@@ -17,14 +17,15 @@ north, of row 5 on the south, and the running-sum macros on the east.
 ## Targets and results
 
 Figures come from the runs named, at the commit given. Nothing is signed off
-yet: the design has been placed but not yet routed.
+yet: the design has been globally routed, and detailed routing, GDS and the
+whole sign-off run are still open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Block interval, sustained workload | at most 16 cycles | 16.00 | bench `+test=workload`, `6f7846b` |
 | BIST, March C- on every macro | at most 20,000 cycles, at most 8 macros at once | 5,263 (from the ring), 7 at once | bench `+test=bist`, `6f7846b` |
-| Core clock at SS with OCV | 909 ps, 30 ps uncertainty | +60 ps slack, ideal clocks, placed | run 03, `7857c76` |
-| Hold at FF | 10 ps uncertainty | -12.9 ps before the clock tree | run 03, `7857c76` |
+| Core clock at SS with OCV | 909 ps, 30 ps uncertainty | +4.0 ps at global route (flow's own timing, not sign-off extraction) | run 06, `32f3255` |
+| Hold at FF | 10 ps uncertainty | +10.0 ps at global route, 2,406 hold buffers | run 06, `32f3255` |
 | Port budgets (west 410, north 455, east 365 ps, ring 2 ns) | in every mode | constraints pass the early sign-off | run 03, `7857c76` |
 | Outline | 53% utilisation, 1.3 : 1 | 53.1%, 186.03 x 143.10 um core | run 03, `7857c76` |
 | SLVT share | at most 28% of cells | 8.3% | run 03, `7857c76` |
@@ -33,10 +34,11 @@ yet: the design has been placed but not yet routed.
 | Static IR drop | within 3% a rail, 2.5 mW a macro | not run | |
 | Sign-off in `func`, `shift`, `bist` | SIGNOFF PASS | not run | |
 
-Open: clock tree, routing, GDS, IR drop, DRC and LVS, and the whole sign-off
-run. Closed so far: the RTL and its bench (all eight runs pass, mutants and
-coverage pass in CI), the constraints of every mode (early sign-off), and the
-placed floorplan and scan targets.
+Open: detailed routing, GDS, IR drop, DRC and LVS, and the whole sign-off
+run, which `make signoff` runs with the project's own checks. Closed so far: the RTL and its bench (all eight runs pass, mutants and
+coverage pass in CI), the constraints of every mode (early sign-off), the
+placed floorplan and scan targets, the scan shift through all 16 chains, and
+the four-state reset check.
 
 ## Using the repository
 
