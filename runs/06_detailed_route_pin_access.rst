@@ -35,6 +35,24 @@ global route::
 
 Repair at global route fixed two setup endpoints from -7.5 ps (the
 ``vec_ready`` path) with one threshold swap and five buffers, and added 127
-hold buffers. Detailed routing of this pass was under way when this record was
-written; its first iteration ended with 14,386 violations, which later
-iterations are to remove.
+hold buffers. Detailed routing of this pass, with eight threads, brought the violations
+down in four iterations and then stalled on five M4 spacing markers beside the
+stacked macros::
+
+    [INFO DRT-0199]   Number of violations = 14386.
+    [INFO DRT-0199]   Number of violations = 1004.
+    [INFO DRT-0199]   Number of violations = 483.
+    [INFO DRT-0199]   Number of violations = 14.
+    [INFO DRT-0199]   Number of violations = 5.
+    Viol/Layer          M4
+    Metal Spacing        5
+    Total wire length = 279876 um.
+    Total number of vias = 519223.
+
+The run was stopped at its 29th iteration, since the markers did not move.
+Each stacked macro's lowest pin lies 48 nm above its lower edge, too close to
+the obstruction of the macro below it, and the clock pins on the south edge
+alternated onto M7, where the clock root's double spacing does not fit beside
+a reserved track. The next pass stacks the west and east macros one row and
+M4 track step (2.16 um) apart and keeps ``clk`` and ``ring_clk`` on M5. It was
+not finished in this session.

@@ -15,6 +15,7 @@ Run                        Commit  Stage        WNS (ps) TNS (ps)  Hold     Over
 04 clock tree, third run   d70c760 clock tree   +19.3    0         +9.1     .         not run     .
 05 global route            d70c760 global route +11.0    0         +9.2     0         not run     .
 06 global route, pins fix  32f3255 global route +4.0     0         +10.0    0         not run     .
+06 detailed route          32f3255 detail route .        .         .        .         5 (M4)      .
 ========================== ======= ============ ======== ========= ======== ========= =========== =====================
 
 Overflow is the share of overflowed tiles in global placement's congestion
