@@ -17,8 +17,9 @@ north, of row 5 on the south, and the running-sum macros on the east.
 ## Targets and results
 
 Figures come from the runs named, at the commit given. Nothing is signed off
-yet: the design has been globally routed, and detailed routing, GDS and the
-whole sign-off run are still open.
+yet: the design has been globally routed without overflow, detailed routing
+stalled at five M4 spacing markers beside stacked macros (run 06), and GDS
+and the whole sign-off run are still open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
