@@ -108,13 +108,19 @@ proc put_macro { inst x y orientation {side east} } {
   return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr { $value / double($dbu) } }]
 }
 
+# stacked macros stand one step of the row and M4 track grids apart, because the lowest pin of
+# each lies 48 nm above its lower edge, too close to the obstruction of the macro below
+set stack_gap 2.16
+
 # west band, stacked from the north
 lassign [macro_size $macro(weight_4)] weight_width weight_height
 set members [dict get $bands west]
-set y [expr { ($core_y0 + $core_y1 + [llength $members] / 2 * $weight_height) / 2 }]
+set count [expr { [llength $members] / 2 }]
+set y [expr { ($core_y0 + $core_y1 + $count * $weight_height + ($count - 1) * $stack_gap) / 2 + $stack_gap }]
 foreach {kind index} $members {
-  set y [lindex [put_macro $macro(${kind}_$index) $core_x0 [expr { $y - $weight_height }] MY] 1]
+  set y [lindex [put_macro $macro(${kind}_$index) $core_x0 [expr { $y - $stack_gap - $weight_height }] MY] 1]
 }
+set west_bottom $y
 set band_start [expr { $core_x0 + $weight_width + $channel }]
 
 # facing pairs from x, pins toward the shared channel, backs abutting
@@ -142,14 +148,17 @@ set south_end [put_pairs [dict get $bands south] $band_start $core_y0]
 
 # east band, stacked from the north
 set members [dict get $bands east]
-set y [expr { ($core_y0 + $core_y1 + [llength $members] / 2 * $sum_height) / 2 }]
+set count [expr { [llength $members] / 2 }]
+set y [expr { ($core_y0 + $core_y1 + $count * $sum_height + ($count - 1) * $stack_gap) / 2 + $stack_gap }]
 foreach {kind index} $members {
   set y [lindex [put_macro $macro(${kind}_$index) [expr { $core_x1 - $sum_width }] \
-    [expr { $y - $sum_height }] R0 west] 1]
+    [expr { $y - $stack_gap - $sum_height }] R0 west] 1]
 }
+set east_bottom $y
 
 # the bands must leave their channels open
-if { $vector_start < $north_end + $channel || $vector_end > $east_limit || $south_end > $east_limit } {
+if { $vector_start < $north_end + $channel || $vector_end > $east_limit || $south_end > $east_limit ||
+     $west_bottom < $core_y0 || $east_bottom < $core_y0 } {
   utl::error FLW 904 [format "macros: bands do not fit a core of %.1f x %.1f um" \
     [expr { $core_x1 - $core_x0 }] [expr { $core_y1 - $core_y0 }]]
 }

@@ -13,7 +13,7 @@ for { set i 0 } { $i < [llength $m7_tracks] } { incr i 3 } {
 }
 
 # pins along one edge in list order, spread evenly over the core's span of that edge
-proc place_edge_pins { edge names layers } {
+proc place_edge_pins { edge names layers {first_layer_names {}} } {
   global reserved
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -29,7 +29,7 @@ proc place_edge_pins { edge names layers } {
   set die [$block getDieArea]
   set i 0
   foreach name $names {
-    set layer_name [lindex $layers [expr { $i % [llength $layers] }]]
+    set layer_name [lindex $layers [expr { $name in $first_layer_names ? 0 : $i % [llength $layers] }]]
     set layer [[[ord::get_db] getTech] findLayer $layer_name]
     set grid [$block findTrackGrid $layer]
     set target [expr { $start + ($i + 0.5) * $step }]
@@ -88,4 +88,6 @@ lappend south ring_in_valid {*}[bus ring_in_data 8] ring_clk ring_rst_n clk rst_
 for { set i 8 } { $i < 16 } { incr i } {
   lappend south "scan_in\[$i\]" "scan_out\[$i\]"
 }
-place_edge_pins south $south {M5 M7}
+# the clocks stay on M5, because the tree's double spacing on a root net does not fit beside a
+# reserved M7 track, and every free M7 track has one
+place_edge_pins south $south {M5 M7} {clk ring_clk}
