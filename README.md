@@ -10,9 +10,10 @@ started from its configuration ring, and 16 scan chains.
 
 ![Placed layout](runs/placed.png)
 
-The picture is the placed database of run 03 (commit `7857c76`): the weight
-banks of rows 2 to 4 on the west, of rows 0 and 1 and the vector banks on the
-north, of row 5 on the south, and the running-sum macros on the east.
+The picture is the placed database of the third pass of the flow (commit
+`ba0e6dd`, made by `make runs/placed.png`): the weight banks of rows 2 to 4 on
+the west, of rows 0 and 1 and the vector banks on the north, of row 5 on the
+south, and the running-sum macros on the east.
 
 ## Targets and results
 
