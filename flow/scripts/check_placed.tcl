@@ -24,9 +24,9 @@ foreach line [split $messages "\n"] {
 }
 
 # endpoints, clocks and loops
-# test_mode is left free here, so the ring domain's registers see both clocks by design. An
-# input without an input delay, and an endpoint that only such an input reaches, pass if an
-# exception bounds their paths, as for the asynchronous resets
+# test_mode is left free here, so the ring domain's registers see both clocks by design and the
+# multiple-clock check (the third flag) is off. An input without an input delay, and an endpoint
+# that only such an input reaches, pass if an exception bounds their paths, as for the resets
 foreach error [sta::check_timing_cmd 1 1 0 1 1 1 1] {
   set message [lindex $error 0]
   set objects [lrange $error 1 end]

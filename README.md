@@ -18,25 +18,26 @@ south, and the running-sum macros on the east.
 ## Targets and results
 
 Figures come from the runs named, at the commit given. Nothing is signed off
-yet: the design has been globally routed without overflow, detailed routing
-stalled at five M4 spacing markers beside stacked macros (run 06), and GDS
-and the whole sign-off run are still open.
+yet. The fourth pass (run 07) reached GDS with no router markers, and the
+sign-off command's timing, crossings and layout groups passed on it, but IR
+drop reads over 3% in the flow's own analysis, and power, DRC, LVS and the
+whole sign-off run are still open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Block interval, sustained workload | at most 16 cycles | 16.00 | bench `+test=workload`, `6f7846b` |
 | BIST, March C- on every macro | at most 20,000 cycles, at most 8 macros at once | 5,263 (from the ring), 7 at once | bench `+test=bist`, `6f7846b` |
-| Core clock at SS with OCV | 909 ps, 30 ps uncertainty | +4.0 ps at global route (flow's own timing, not sign-off extraction) | run 06, `32f3255` |
-| Hold at FF | 10 ps uncertainty | +10.0 ps at global route, 2,406 hold buffers | run 06, `32f3255` |
+| Core clock at SS with OCV | 909 ps, 30 ps uncertainty | +39.0 ps, sign-off timing on the final database | run 07, `ba0e6dd` |
+| Hold at FF | 10 ps uncertainty | +0.7 ps (shift mode), sign-off timing | run 07, `ba0e6dd` |
 | Port budgets (west 410, north 455, east 365 ps, ring 2 ns) | in every mode | constraints pass the early sign-off | run 03, `7857c76` |
 | Outline | 53% utilisation, 1.3 : 1 | 53.1%, 186.03 x 143.10 um core | run 03, `7857c76` |
 | SLVT share | at most 28% of cells | 8.3% | run 03, `7857c76` |
 | Scan chains | 16, lengths within 5% | 16 of 571 to 572 flops | run 03, `7857c76` |
 | Signal layers | M1 to M7, every third M7 track free | 992 tracks blocked, none used | run 03, `7857c76` |
-| Static IR drop | within 3% a rail, 2.5 mW a macro | not run | |
+| Static IR drop | within 3% a rail, 2.5 mW a macro | 4.4 to 4.6% in the flow's own analysis, sign-off IR not run | run 07, `ba0e6dd` |
 | Sign-off in `func`, `shift`, `bist` | SIGNOFF PASS | not run | |
 
-Open: detailed routing, GDS, IR drop, DRC and LVS, and the whole sign-off
+Open: IR drop, power, DRC and LVS, and the whole sign-off
 run, which `make signoff` runs with the project's own checks. Closed so far: the RTL and its bench (all eight runs pass, mutants and
 coverage pass in CI), the constraints of every mode (early sign-off), the
 placed floorplan and scan targets, the scan shift through all 16 chains, and
