@@ -1,8 +1,8 @@
 Fourth pass to GDS
 ==================
 
-The fourth pass (floorplan of commit ``ba0e6dd``, with slew and capacitance
-margins of 20% added for repair) ran from placement to GDS with eight threads
+The fourth pass (commit ``a968e0e``: the floorplan of ``ba0e6dd`` with slew
+and capacitance margins of 20% added for repair) ran from placement to GDS with eight threads
 in 65 minutes. The third pass had failed the electrical check at its end: one
 net of 135 loads, repaired to the limit on placement estimates, reached
 369 ps of slew against 320 ps once routed.

@@ -16,7 +16,7 @@ Run                        Commit  Stage        WNS (ps) TNS (ps)  Hold     Over
 05 global route            d70c760 global route +11.0    0         +9.2     0         not run     .
 06 global route, pins fix  32f3255 global route +4.0     0         +10.0    0         not run     .
 06 detailed route          32f3255 detail route .        .         .        .         5 (M4)      .
-07 fourth pass, final      ba0e6dd final        +39.0    0         +0.7     0         0 (router)  28,061 die (54.6%)
+07 fourth pass, final      a968e0e final        +39.0    0         +0.7     0         0 (router)  28,061 die (54.6%)
 ========================== ======= ============ ======== ========= ======== ========= =========== =====================
 
 Overflow is the share of overflowed tiles in global placement's congestion

@@ -27,14 +27,14 @@ whole sign-off run are still open.
 |---|---|---|---|
 | Block interval, sustained workload | at most 16 cycles | 16.00 | bench `+test=workload`, `6f7846b` |
 | BIST, March C- on every macro | at most 20,000 cycles, at most 8 macros at once | 5,263 (from the ring), 7 at once | bench `+test=bist`, `6f7846b` |
-| Core clock at SS with OCV | 909 ps, 30 ps uncertainty | +39.0 ps, sign-off timing on the final database | run 07, `ba0e6dd` |
-| Hold at FF | 10 ps uncertainty | +0.7 ps (shift mode), sign-off timing | run 07, `ba0e6dd` |
+| Core clock at SS with OCV | 909 ps, 30 ps uncertainty | +39.0 ps, sign-off timing on the final database | run 07, `a968e0e` |
+| Hold at FF | 10 ps uncertainty | +0.7 ps (shift mode), sign-off timing | run 07, `a968e0e` |
 | Port budgets (west 410, north 455, east 365 ps, ring 2 ns) | in every mode | constraints pass the early sign-off | run 03, `7857c76` |
 | Outline | 53% utilisation, 1.3 : 1 | 53.1%, 186.03 x 143.10 um core | run 03, `7857c76` |
 | SLVT share | at most 28% of cells | 8.3% | run 03, `7857c76` |
 | Scan chains | 16, lengths within 5% | 16 of 571 to 572 flops | run 03, `7857c76` |
 | Signal layers | M1 to M7, every third M7 track free | 992 tracks blocked, none used | run 03, `7857c76` |
-| Static IR drop | within 3% a rail, 2.5 mW a macro | 4.4 to 4.6% in the flow's own analysis, sign-off IR not run | run 07, `ba0e6dd` |
+| Static IR drop | within 3% a rail, 2.5 mW a macro | 4.4 to 4.6% in the flow's own analysis, sign-off IR not run | run 07, `a968e0e` |
 | Sign-off in `func`, `shift`, `bist` | SIGNOFF PASS | not run | |
 
 Open: IR drop, power, DRC and LVS, and the whole sign-off
