@@ -20,15 +20,12 @@ UNMODELLED = {"rst_n", "ring_rst_n"}
 
 
 # a port's slack from the views less its slack at flat sign-off, in ps. A view must never be
-# optimistic for hold, so hold may read at most HOLD_BETTER_PS better. What remains once the
-# arcs are right is the budgets' reference register: the constraints name one for both corners,
-# and sign-off picks the register nearest the mean in each corner's session, which moves every
-# budget of a clock by the two registers' offset in either direction (0.33 ps at most on release
-# 1.0's database). The other two bounds are twice the largest difference measured there (0.41 ps
-# worse for hold, 0.45 ps for setup), rounded up
-HOLD_BETTER_PS = 1.0
-HOLD_WORSE_PS = 1.0
-SETUP_PS = 1.0
+# optimistic for hold. With each budget moved by the arrival of sign-off's own reference register,
+# every port of runs 19 and 20 agreed within 0.1 ps in every mode and corner; the bounds keep five
+# times that, well inside the 2 ps by which a view is refused as broken
+HOLD_BETTER_PS = 0.5
+HOLD_WORSE_PS = 0.5
+SETUP_PS = 0.5
 
 
 class CheckError(Exception):
@@ -161,6 +158,32 @@ def constraint_parts(sdc_text):
     return clocks, "\n".join(rest) + "\n", delays
 
 
+# the register that each port budget counts from in sign-off's own session of the mode and corner,
+# from the constraints as sign-off resolved them. Sign-off picks the register nearest the mean
+# arrival in each corner's session, and the hand-off SDC file names one register for both corners;
+# the early arrivals of two such registers differed by 1.86 ps at FF in shift on the eight-row
+# tile, so the budgets are moved by the arrival of sign-off's register, not the file's
+def signoff_references(path, delays):
+    found = {}
+    for line in read_text(path).splitlines():
+        if not (line.startswith("set_input_delay") or line.startswith("set_output_delay")):
+            continue
+        match = PORT_DELAY.match(line)
+        if not match:
+            raise CheckError(f"{path}: unparsed port delay: {line}")
+        kind, _, clock, side, reference, ports = match.groups()
+        found[(kind, clock, side, ports)] = reference
+    references = {}
+    for kind, _, clock, side, reference, ports in delays:
+        if not reference:
+            continue
+        key = (kind, clock, side, ports)
+        if not found.get(key):
+            raise CheckError(f"{path}: no {kind} delay {side} on {clock} with a reference register for {ports}")
+        references[key] = found[key]
+    return references
+
+
 def without(sdc_text, command):
     return "\n".join(line for line in sdc_text.splitlines() if not line.startswith(command)) + "\n"
 
@@ -233,13 +256,13 @@ def flat_with_drivers(work, libraries, netlist, spef, sdc_text, timeout):
     return parse_slacks(text, "flat")
 
 
-# the clock arrival at each reference register of the budgets, on the flat tile with the mode's
-# constraints as sign-off reads them, with and without the derates
-def flat_references(work, libraries, netlist, spef, sdc_text, timeout):
+# the clock arrival at each reference register of the budgets, the file's and sign-off's, on the
+# flat tile with the mode's constraints as sign-off reads them, with and without the derates
+def flat_references(work, libraries, netlist, spef, sdc_text, signoff_registers, timeout):
     _, _, delays = constraint_parts(sdc_text)
     sdc = os.path.join(work, "flat_references.sdc")
     write_text(sdc, sdc_text)
-    references = sorted({delay[4] for delay in delays if delay[4]})
+    references = sorted({delay[4] for delay in delays if delay[4]} | set(signoff_registers))
     script = os.path.join(work, "flat_references.tcl")
     lines = flat_script(libraries, netlist, spef, sdc)
     for label in ("derated", "nominal"):
@@ -264,9 +287,9 @@ def flat_references(work, libraries, netlist, spef, sdc_text, timeout):
 
 # the view in a wrapper with the mode's constraints. A port budget counts from a register
 # inside the tile, which the view does not hold: the budget is moved to the clock edge at the
-# source by that register's arrival at flat sign-off, driving cell included, which the chip's
-# own clock reaches through the view's clock pin
-def model_session(work, name, libraries, views, wrapper, sdc_text, arrivals, labels, timeout):
+# source by the arrival of the register that sign-off counted it from, at flat sign-off, driving
+# cell included, which the chip's own clock reaches through the view's clock pin
+def model_session(work, name, libraries, views, wrapper, sdc_text, references, arrivals, labels, timeout):
     _, rest, delays = constraint_parts(sdc_text)
     sdc = os.path.join(work, name + ".sdc")
     write_text(sdc, rest)
@@ -277,7 +300,7 @@ def model_session(work, name, libraries, views, wrapper, sdc_text, arrivals, lab
               "sta::set_analysis_type_cmd on_chip_variation", ARRIVAL_PROC]
     for kind, value, clock, side, reference, ports in delays:
         if reference:
-            offset = arrivals[reference][side[1:]]
+            offset = arrivals[references[(kind, clock, side, ports)]][side[1:]]
             value = f"{float(value) + (offset if kind == 'input' else -offset):.4f}"
         lines.append(f"set_{kind}_delay {value} -clock [get_clocks {{{clock}}}] {side} -add_delay {ports}")
     inputs = "[all_inputs -no_clocks]"
@@ -365,17 +388,28 @@ def check_corner(arguments, mode, corner, failures):
     read_text(spef)
     signoff = signoff_slacks(os.path.join(arguments.signoff, "timing", mode, CORNERS[corner], "sta.tsv"))
 
+    _, _, delays = constraint_parts(sdc_text)
+    references = signoff_references(
+        os.path.join(arguments.signoff, "timing", mode, CORNERS[corner], "effective.sdc"), delays)
     early_factor, late_factor = early_late_derates(sdc_text)
     flat_nominal = flat_with_drivers(work, libraries, arguments.netlist, spef, sdc_text, arguments.timeout)
-    arrivals = flat_references(work, libraries, arguments.netlist, spef, sdc_text, arguments.timeout)
+    arrivals = flat_references(work, libraries, arguments.netlist, spef, sdc_text, set(references.values()),
+                               arguments.timeout)
     unity = [("early", "1.0"), ("late", "1.0")]
-    main = model_session(work, "model", libraries, views, wrapper, sdc_text, arrivals["derated"],
+    main = model_session(work, "model", libraries, views, wrapper, sdc_text, references, arrivals["derated"],
                          [("model", unity), ("rederated", [("early", early_factor), ("late", late_factor)])],
                          arguments.timeout)
     nominal = model_session(work, "model_nominal", libraries, views, wrapper, without(sdc_text, "set_timing_derate"),
-                            arrivals["nominal"], [("nominal", [])], arguments.timeout)["nominal"]
+                            references, arrivals["nominal"], [("nominal", [])], arguments.timeout)["nominal"]
 
     result = {"mode": mode, "corner": corner}
+    # the file's register against sign-off's, for each clock and side: what the budgets would be
+    # off by if they were moved by the file's register
+    result["registers"] = sorted({(key[1], key[2][1:], reference, references[key],
+                                   arrivals["derated"][reference][key[2][1:]] -
+                                   arrivals["derated"][references[key]][key[2][1:]])
+                                  for kind, _, clock, side, reference, ports in delays if reference
+                                  for key in [(kind, clock, side, ports)]})
     differences, unmatched = compare(main["model"], signoff)
     for port, side in unmatched:
         where = "the view" if (port, side) in main["model"] else "sign-off"
@@ -388,6 +422,7 @@ def check_corner(arguments, mode, corner, failures):
                             f"{signoff[(port, side)]:.2f} ps at sign-off ({difference:+.2f} ps)")
     result["signoff"] = extremes(differences, directions)
     result["compared"] = len(differences)
+    result["differences"] = differences
     result["resets"] = {key: main["model"].get(key, float("nan")) - value
                         for key, value in signoff.items() if key[0] in UNMODELLED}
     result["rederated"] = worst_by_check(compare(main["rederated"], signoff)[0], directions)
@@ -471,6 +506,11 @@ def main():
         if not inside:
             failures.append("the views' arcs do not carry the derates of the constraints")
     for result in results:
+        for clock, side, own, theirs, offset in result["registers"]:
+            same = "the same register" if own == theirs else f"sign-off's register {theirs}"
+            print(f"views: model {result['mode']} {result['corner']}: {clock} {side} budgets count from {same}, "
+                  f"the file names {own}, {offset:+.2f} ps from it")
+    for result in results:
         for (port, side), difference in sorted(result["resets"].items()):
             print(f"views: model {result['mode']} {result['corner']}: {port} {CHECKS[side]} not judged "
                   f"({difference:+.1f} ps)")
@@ -484,11 +524,21 @@ def main():
         print(f"views: FAIL {message}")
     if len(failures) > 40:
         print(f"views: FAIL and {len(failures) - 40} more")
+    largest = {}
+    for result in results:
+        for (port, side), difference in result["differences"].items():
+            label = "hold better" if side == "min" and difference > 0 else \
+                "hold worse" if side == "min" else "setup"
+            if abs(difference) > abs(largest.get(label, (0.0, ""))[0]):
+                largest[label] = (difference, f"{port} in {result['mode']} {result['corner']}")
+    for label in ("hold better", "hold worse", "setup"):
+        difference, where = largest.get(label, (0.0, "no port"))
+        print(f"views: model, largest {label}: {difference:+.3f} ps, {where}")
     compared = sum(result["compared"] for result in results)
     print(f"views: {'FAIL' if failures else 'PASS'} model check, {compared} port checks in {len(results)} of "
           f"{len(pairs)} modes and corners against sign-off, hold from {HOLD_BETTER_PS:.1f} ps better to "
-          f"{HOLD_WORSE_PS:.1f} ps worse, setup within {SETUP_PS:.1f} ps either way, since sign-off picks the "
-          f"budgets' reference register in each corner's own session ({len(failures)} failures)")
+          f"{HOLD_WORSE_PS:.1f} ps worse, setup within {SETUP_PS:.1f} ps either way, each budget moved by the arrival of the "
+          f"register that sign-off counted it from ({len(failures)} failures)")
     return 1 if failures else 0
 
 
