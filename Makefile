@@ -8,6 +8,7 @@ PYTHON ?= python3
 
 include flow/flow.mk
 include flow/eco.mk
+include flow/functional_eco.mk
 include flow/handoff.mk
 include flow/power.mk
 include flow/timing.mk

@@ -1,0 +1,57 @@
+include = ["signoff/spmv_tile.limits.toml", "signoff/spmv_tile.common.toml"]
+design = "$build/eco/design.json"
+
+# the level's build folder, as make's BUILD
+[vars]
+build = "build"
+
+# the patched copy's synthesis, and the database that the ECO wrote from the frozen one
+[files]
+synth = "$build/eco/synth/results/asap7/spmv_tile/base/1_2_yosys.v"
+odb = "$build/eco/flow/results/asap7/spmv_tile/base/6_final.odb"
+gds = "$build/eco/flow/results/asap7/spmv_tile/base/6_final.gds"
+
+# rows 6 and 7 are not built at ROWS = 6, so their lanes of the east beat are tied low
+[[allow]]
+what = "constant_output"
+names = [
+  "sum_data[192]", "sum_data[193]", "sum_data[194]", "sum_data[195]", "sum_data[196]", "sum_data[197]", "sum_data[198]", "sum_data[199]",
+  "sum_data[200]", "sum_data[201]", "sum_data[202]", "sum_data[203]", "sum_data[204]", "sum_data[205]", "sum_data[206]", "sum_data[207]",
+  "sum_data[208]", "sum_data[209]", "sum_data[210]", "sum_data[211]", "sum_data[212]", "sum_data[213]", "sum_data[214]", "sum_data[215]",
+  "sum_data[216]", "sum_data[217]", "sum_data[218]", "sum_data[219]", "sum_data[220]", "sum_data[221]", "sum_data[222]", "sum_data[223]",
+  "sum_data[224]", "sum_data[225]", "sum_data[226]", "sum_data[227]", "sum_data[228]", "sum_data[229]", "sum_data[230]", "sum_data[231]",
+  "sum_data[232]", "sum_data[233]", "sum_data[234]", "sum_data[235]", "sum_data[236]", "sum_data[237]", "sum_data[238]", "sum_data[239]",
+  "sum_data[240]", "sum_data[241]", "sum_data[242]", "sum_data[243]", "sum_data[244]", "sum_data[245]", "sum_data[246]", "sum_data[247]",
+  "sum_data[248]", "sum_data[249]", "sum_data[250]", "sum_data[251]", "sum_data[252]", "sum_data[253]", "sum_data[254]", "sum_data[255]",
+]
+reason = "sum_data[255:192] carry rows 6 and 7, which are not built at ROWS = 6, and read as zero (interface, East port)"
+
+[frozen]
+start = "$build/flow/results/asap7/spmv_tile/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# exceptions are set from the frozen check of the first ECO build, with names as it prints them,
+# each added to the reason. Expected:
+#   "*u_job_counter.*"    clock_tree, eight new count flops on clk
+#   "*u_job_count_sync.*" clock_tree, sixteen synchronizer and eight agreement flops on ring_clk
+#   gates of the ring read mux and the job end that the new mapping replaces, placement
+except = []
+
+# placeholders at twice the estimate of 140 cells and 200 nets, until the specification sets them
+[[goal]]
+figure = "cells_added"
+max = 280
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# completed-job count
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_job_counter.*"]
+to = ["*u_job_count_sync.*"]
+reason = "the Gray count of ended jobs changes one bit at a time, at most once in six ring_clk periods, into two-flop synchronisers on ring_clk; an agreement register takes their output only when two successive samples agree, which covers the bits that a core reset clears at once"
