@@ -583,3 +583,235 @@ at review.
        to 158, M6 keeps 453 and M7 goes from 85 to 81. Over the whole die the
        free M7 tracks fall from 2,116 to 2,040 of the 2,192 unreserved
        (3.6%).
+
+Completed-job count
+-------------------
+
+Release 1.3 adds the read-only ring register ``JOBS_DONE`` to both levels as
+an ECO on release 1.2. Findings E1 to E3 were found in the plan of the change
+before its specification was written. The specification (section
+*Completed-job count (release 1.3)*, and *Interface of the spmv_tile*,
+sections *JOBS_DONE* and *Resets*) was then worked against the RTL of release
+1.2, the mode constraints and the ECO's sign-off configurations, cycle by
+cycle in ``clk`` (0.909 ns) and ``ring_clk`` (4.0 ns). E4 to E7 and the cases
+EC1 to EC9 come from that work. No patch of the ECO existed at review, so
+every bench run named below is still to be written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 25 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - Count 85 (Gray 0x7F) and ``rst_n`` low for its minimum of four ``clk``
+       cycles. Seven bits clear on one ``clk`` edge and reach their
+       synchronizers up to 0.909 ns apart, so a ``ring_clk`` edge inside that
+       spread can take 0x70, which reads 95. The reset is shorter than a
+       ``ring_clk`` period and may never show in ``STATUS.CORE_RESET``, so
+       firmware waiting for 86 takes the dropped job as done.
+     - serious
+     - Behind the two synchronizer stages of each bit, a previous-sample
+       register and a held count that takes the second stage only when it
+       equals the previous sample in all eight bits (32 ring flops). A mixed
+       sample lasts one sample and is never taken, so a read returns the
+       count before the reset or zero, and zero from the sixth ``ring_clk``
+       edge after ``rst_n`` falls (21.5 ns). The comparison is made behind
+       the second stage, because a first stage may feed only its second
+       stage.
+     - bench run with a core reset of the minimum length in mid-job and
+       reads at the third to sixth ``ring_clk`` edge after it (E5). A mixed
+       sample needs skew, which no simulation shows, so the comparison rests
+       on EC3 and on the equivalence of the ECO netlist with the changed RTL
+     - specified; bench run to be written
+   * - E2
+     - An ECO configuration that includes only its level's limits loses the
+       modes, macros, crossings and scan entries of the common part and, at
+       six rows, the allowance for the constant ``sum_data[255:192]``:
+       structure fails on 64 outputs and crossings on the new synchronizers.
+       The count's crossing listed in the common part fails release 1.2's
+       sign-off, where the name matches nothing. The crossings check judges
+       no Gray coding, so a binary count would pass every check.
+     - serious
+     - Each ECO configuration includes its level's limits and the common
+       part, repeats the level's allowances and lists the count's crossing
+       itself. An assertion in ``block_sequencer`` holds the count to one
+       changed bit a cycle out of reset.
+     - sign-off of both ECO configurations; the assertion in every RTL run
+       of the bench, seen to fail once on a binary count. Netlists have no
+       assertion, and the reads of ``JOBS_DONE`` stand in there
+     - configurations include both parts and repeat the allowance; the
+       assertion is to be written
+   * - E3
+     - The plan counted the next job's weight beats into the spacing of two
+       job ends, but a pending job takes its beats while the running job
+       still works.
+     - minor
+     - The spacing is derived from the pipeline alone (EC1): ``ROWS + 35``
+       ``clk`` cycles, 41 at six rows and 43 at eight (37.3 and 39.1 ns, at
+       least 9.3 ``ring_clk`` periods), against the 8.9 ns that the
+       agreement stage needs.
+     - bench assertion at every job end that the last total's transfer
+       comes at least ``ROWS + 35`` cycles after the previous job's, and a
+       run of one-block jobs back to back (E6)
+     - specified; bench run to be written
+   * - E4
+     - The specification named the fill that the ECO removes as an exception
+       of the frozen placement comparison. That comparison, and the cell
+       counts, leave out cells without signal pins, so removing fill changes
+       nothing there, and an exception that matches no change fails the
+       frozen check.
+     - minor
+     - Only the clock tree takes exceptions, for the 40 new flops. Placement
+       takes none, since the ECO moves and removes no cell with signal pins.
+     - frozen check of both ECO configurations
+     - specification corrected
+   * - E5
+     - ``JOBS_DONE`` read straight from the second synchronizer stage, or a
+       held count loaded at every edge without the comparison, passed every
+       check that the specification named. Simulation has no skew between
+       the bits, so no read shows a mixture, and a read that counts a job
+       8 ns after its end met the rule "the count of ended jobs or one less".
+       Equivalence compares the netlist with the changed RTL, not the RTL
+       with the specification, so E1's fix was covered by nothing.
+     - moderate
+     - Every read is checked against both bounds of the read timing table.
+       Without delays the held count changes exactly at the fourth
+       ``ring_clk`` edge after the count does, against the second edge for
+       a bare synchronizer and the third for a held count without the
+       comparison, so reads at the third and fourth edge after a job end and
+       after a minimum core reset tell them apart.
+     - bench run with reads placed at those edges
+     - specification amended; bench run to be written
+   * - E6
+     - The spacing assertion passes on any run whose jobs end far apart, such
+       as the workload run with 144 cycles between its two jobs. A run that
+       only meets the bound leaves a derivation that claims too much
+       unnoticed, and neither the spacing assertion nor the Gray assertion
+       had a case that makes it fail.
+     - minor
+     - The back-to-back run must show the bound exactly (41 cycles at six
+       rows, 43 at eight) at least once, and it fails with the bound raised
+       to ``ROWS + 36``. The Gray assertion fails once on a count that steps
+       in binary.
+     - run of one-block jobs back to back, at both levels
+     - specification amended; bench run to be written
+   * - E7
+     - The ECO sign-off configurations follow the plan, not the
+       specification. Their crossing names the count ``*u_job_counter.*``,
+       an instance that the specification does not have, since it keeps the
+       count as a register of ``block_sequencer``, and a name that matches
+       nothing fails the crossings check. Their notes count 24
+       ring flops (32 in the specification), the crossing's reason gives six
+       ``ring_clk`` periods between job ends (9.3), and the goal on
+       ``cells_added`` is a placeholder of 280, twice the plan's 140, while
+       the specification estimates 170 and set no goal.
+     - minor
+     - The specification sets the goals at twice its estimates: 340 cells
+       added, 400 nets rerouted and no cell moved. The configurations take
+       these goals, the register names of the changed RTL and the
+       specification's figures.
+     - crossings, frozen and goals checks of both ECO configurations
+     - goals specified; configurations to follow
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - Id
+     - Case
+     - Result
+   * - EC1
+     - Shortest jobs back to back
+     - ``job_end`` is high in cycle E. The pending job is promoted in E + 1
+       and requests its first weight word in E + 2, the word reaches the
+       loading entries four cycles later, and the block starts in E + 7. Its
+       totals are pushed ``ROWS + 24`` cycles after the start, offered two
+       cycles later and transferred there with the east port ready, and the
+       job ends two cycles after the transfer: ``ROWS + 35`` in all. No block
+       of the pending job starts before its promotion, which clears the block
+       counters, and no job ends before its last total has left. The last
+       totals of two jobs are also at least ``ROWS + 35`` cycles apart,
+       since the next job's totals leave ``ROWS + 33`` cycles after the end
+       or later, and the end comes two cycles or more after the transfer.
+   * - EC2
+     - Read timing after a job end
+     - The count reaches the first stages within 0.909 ns, so edge 1 or 2
+       is the first to take it for certain, and the held count takes it
+       three edges later: from edge 4 at the earliest and edge 5 at the
+       latest, within 0.909 + 4.0 + 3 x 4.0 = 16.9 ns of the end and never
+       before 12 ns. Two successive edges find the count settled only if it
+       holds 2 x 4.0 + 0.909 = 8.9 ns after it changes. The interface said
+       "after it settles" there, which is corrected. With job ends at least
+       37.3 ns apart every count is read out, and a read returns the exact
+       count or one less.
+   * - EC3
+     - Minimum core reset in mid-traffic (E1)
+     - The count clears at the fourth or fifth ``clk`` edge after ``rst_n``
+       falls, within 4.55 ns. Only a ``ring_clk`` edge within 0.909 ns after
+       the clear can take a mixture, and the next edge takes zero, so a mixed
+       sample is never followed by an equal one. Zero is read from edge 4 at
+       the earliest. Edge 6 is needed only when edge 1 comes within 1.45 ns
+       of the fall, so zero is certain by edge 6 and by 21.5 ns in every
+       case. A job that ends between the fall and the clear holds its count
+       for at most 3.6 ns, less than a period, and is never read out. A read
+       in the first ``ring_clk`` cycle after a minimum reset ends can still
+       return the count before the reset, as the interface states. The first
+       job after the reset ends at least ``ROWS + 35`` cycles after the core
+       leaves reset, long after zero is read out. ``STATUS`` shows ``DONE``
+       or ``CORE_RESET`` from edge 2 at the earliest, so a ``JOBS_DONE`` read
+       sent after it takes its value at edge 8 or later.
+   * - EC4
+     - Ring reset alone in mid-traffic
+     - The ring-side registers of the count take no reset, and ``ring_clk``
+       runs through the reset, so they keep following the count. A packet
+       whose first byte arrives in the first or second ``ring_clk`` cycle
+       after ``ring_rst_n`` rises is dropped, so no read is answered there.
+       The first read parsed returns the held count, which the reset did not
+       touch.
+   * - EC5
+     - ``CLEAR``, a refused ``START``, BIST
+     - ``job_end`` needs a running job. A refused ``START`` (pending slot
+       full, BIST run, illegal sizes, core in reset) never enters a slot,
+       ``CLEAR`` acts on the error bits alone, and ``BIST_START`` is accepted
+       only with both slots empty. The end of a BIST run flushes the loader,
+       the scratchpad and the FIFOs, not the sequencer. A job whose last
+       total leaves at the first or second ``clk`` edge after ``rst_n`` falls
+       ends one cycle before the count clears, or in the cycle that clears
+       it, where the reset must win. Its count is never read out (EC3).
+   * - EC6
+     - Gray code
+     - Each step changes one bit, 255 to 0 included (0x80 to 0x00). 85 is
+       0x7F in Gray code, and a sample of 0x70 reads 95.
+   * - EC7
+     - Scan shift and capture
+     - The 40 new flops join the existing chains in runs of eight, each
+       between two neighbouring flops, so no chain ends on a first stage and
+       every chain keeps its inversion parity. The chains grow to at most 588
+       flops against 571 (3.0%) at six rows and 693 against 676 (2.5%) at
+       eight. Each first stage's scan hop goes to its own second stage. In
+       ``shift`` and ``capture`` both domains run on ``clk``, so the count's
+       paths are same-clock paths timed for setup and hold, and in ``func``
+       and ``bist`` ``scan_en`` at 0 keeps the scan inputs out of the
+       crossing. Any loaded count is a valid Gray value, and the ring side
+       follows it.
+   * - EC8
+     - Power-up without a ring reset
+     - The ring-side registers need no reset. Whatever they hold, the held
+       count takes the count three ``ring_clk`` edges after the count stops
+       changing, and the count is defined once a core reset has cleared it.
+   * - EC9
+     - Size of the ECO
+     - A synthesis of a model of the added logic (Yosys and ABC on the kit's
+       RVT cells at SS, 909 ps) gave 46 cells for the count (8 flops, 38
+       gates) and 94 for the ring side (32 flops, 62 gates with the decode
+       and the read OR), against 50 and 87 in the estimate, 140 against 137
+       in all. Hold and wire buffers, 33 in the estimate, may grow to about
+       200 before the goal of 340 cells is missed. The frozen check counts no
+       fill. Placement and routing of the ECO were not run, so
+       ``nets_rerouted`` rests on the estimate of about 200 against the goal
+       of 400.

@@ -182,6 +182,8 @@ Address Name                Access Content
 0x08    ``XBAR``            RW     lane for column ``c`` in bits ``2c+1 .. 2c``
 0x09    ``BIST_RESULT_LO``  R      fail bits of macros 0 to 15
 0x0A    ``BIST_RESULT_HI``  R      fail bits of macros 16 to 23 in bits 7..0
+0x0B    ``JOBS_DONE``       R      jobs ended since the last core reset, modulo
+                                   256, in bits 7..0 (release 1.3)
 ======= =================== ====== ================================================
 
 Job registers (0x03 to 0x08) reset to zero. Any write to ``CONTROL`` or to a
@@ -217,6 +219,105 @@ Bits 8 to 10 are kept in the core: a core reset and ``CLEAR`` clear them.
 Bits 11 to 13 are kept in the ring node: a ring reset and ``CLEAR`` clear
 them. An error raised in the same cycle as a ``CLEAR`` stays set. ``BUSY``
 and ``DONE`` are never read set together.
+
+JOBS_DONE
+~~~~~~~~~
+
+``JOBS_DONE`` counts in bits 7..0, modulo 256, the jobs that have ended since
+the last core reset, and its bits 15..8 read zero. A job is counted once,
+when it ends as *Job outcome* defines, so every accepted ``START`` adds one
+when its job ends. Firmware that queues a job behind the running one can
+follow each end here, while ``DONE`` shows only the end of the last job. The
+register exists in release 1.3, which both levels build as an ECO on release
+1.2. In release 1.2 address 0x0B is unlisted and reads zero.
+
+=================== ===========================================================
+Event               ``JOBS_DONE``
+=================== ===========================================================
+a job ends          one more, and 255 wraps to 0
+``START`` refused   unchanged
+BIST run            unchanged, since a BIST run is accepted only while no job
+                    runs or is pending
+``CLEAR``           unchanged
+ring reset          unchanged, and read again once the node parses packets
+core reset          zero, and the jobs that the reset drops are not counted
+=================== ===========================================================
+
+The count is kept in the core and read through a crossing into ``ring_clk``,
+whose period is 4.40 ``clk`` cycles, so a read sees a job end or a core reset
+a few ``ring_clk`` cycles late. The count takes a job at the ``clk`` edge two
+cycles after the transfer of the job's last total, or later if its vector
+stream is still being taken then. Below, the job end is that edge. In the
+table, edge n is the n-th rising edge of ``ring_clk`` after the job end, or
+after ``rst_n`` falls, and a read returns what the table gives for the
+``ring_clk`` cycle in which it takes its value, the cycle that begins at that
+edge.
+
+============= ============================ =====================================
+Edges         After a job end              After ``rst_n`` falls
+============= ============================ =====================================
+1 to 3        the count without the job    the count before the reset
+4             either count                 the count before the reset, or zero
+5             the count with the job       the count before the reset, or zero
+6 and later   the count with the job       zero, until the first job after the
+                                           reset ends
+============= ============================ =====================================
+
+A change of the count reaches the crossing within one ``clk`` period
+(0.909 ns), so the first ``ring_clk`` edge more than 0.909 ns after the job
+end samples the new count, and an earlier edge may sample either. That is
+edge 1 or 2. A sample is read out only after it has passed two synchronizer
+stages and the next sample has agreed with it, three edges later. The new
+count is therefore read from edge 4 at the earliest and from edge 5 at the
+latest, at most 0.909 + 4.0 + 3 x 4.0 = 16.9 ns after the job end (4.2
+``ring_clk`` periods, 18.6 ``clk`` cycles). A read counts every job that
+ended at least 16.9 ns before it takes its value, and none that ended less
+than 12 ns (three periods) before.
+
+Two job ends are at least ``ROWS + 35`` ``clk`` cycles apart, 41 at six rows
+and 43 at eight (37.3 and 39.1 ns, 9.3 and 9.8 ``ring_clk`` periods). A
+pending job runs its first block only after the running job has ended, and
+that block then passes the whole pipeline. The job moves to the running slot
+in the cycle after the end and requests its first weight word in the next
+one. Its block starts five cycles after that request, seven after the end,
+its totals are pushed ``ROWS + 24`` cycles after the start and offered on the
+east port two cycles later, and the job ends two cycles after they are
+transferred. A pending job's weight and vector beats are taken while the
+running job still works, so they add nothing. A job of one block whose beats arrived early and
+whose totals are taken at once meets the bound, and the last totals of two
+jobs in a row are transferred at least as far apart.
+
+At most one job is therefore in doubt at any read, and a read returns either
+the exact count or one less. Each job end changes a single bit of the Gray
+coded count, and a value is read out only when two successive samples agree,
+which needs the count to hold for 8.9 ns (two periods and 0.909 ns, 9.8
+``clk`` cycles) after it changes. Every count is read out in turn, a read
+never returns a mixture of two counts, and the count never steps back except
+to zero at a core reset.
+
+A core reset clears the count at the fourth ``clk`` edge after ``rst_n``
+falls, or the fifth if the first edge catches the pin changing, at most
+4.55 ns after the fall. Up to eight bits change on that edge, and each reaches
+the crossing with its own delay of up to 0.909 ns, so a ``ring_clk`` edge
+inside that spread can sample a mixture of the count and zero. With 85 (Gray
+0x7F) a sample of 0x70 would read 95. The count then holds zero, so only one
+sample can be mixed, and it is never read out. The read value goes from the
+count before the reset straight to zero, and that count may lack a job that
+ended less than 16.9 ns before the reset. Zero is certain from edge 6, at most
+4.55 + 0.909 + 4.0 + 3 x 4.0 = 21.5 ns after the fall. A reset of the minimum
+four ``clk`` cycles (3.6 ns) is shorter than a ``ring_clk`` period and may
+never show in ``STATUS.CORE_RESET``, but it clears ``JOBS_DONE`` all the
+same, from edge 6 at the latest, which is never later than the sixth edge
+after ``rst_n`` rises. The first job accepted after the reset ends at least
+``ROWS + 35`` cycles after the core leaves reset, so zero is always read out
+before it.
+
+Two reads take their values at least six ``ring_clk`` cycles apart, and
+``STATUS`` shows a change of ``DONE`` or ``CORE_RESET`` from edge 2 at the
+earliest. A ``JOBS_DONE`` read sent after a ``STATUS`` read that showed
+``DONE`` therefore counts the job that set it. One sent after a ``STATUS``
+read that showed ``CORE_RESET`` returns zero, or counts only jobs that ended
+after the reset.
 
 Requests
 --------
@@ -295,8 +396,9 @@ cycles. Each domain can be reset while the other runs.
 
 Core reset
    Empties the banks, FIFOs, array and accumulator, drops the running and the
-   pending job and any BIST run, clears ``DONE``, the BIST results and error
-   bits 8 to 10, and holds ``wt_ready``, ``vec_ready`` and ``sum_valid`` low.
+   pending job and any BIST run, clears ``DONE``, the BIST results, error
+   bits 8 to 10 and, in release 1.3, ``JOBS_DONE``, and holds ``wt_ready``,
+   ``vec_ready`` and ``sum_valid`` low.
    The ring node keeps forwarding packets, and ``STATUS`` reads
    ``CORE_RESET``. A ``START`` or ``BIST_START`` made while the core is in
    reset is refused and flagged.
@@ -312,7 +414,8 @@ Ring reset
    Clears the ring node, its registers and bits 11 to 13, and drops packets
    in flight. ``ring_out_valid`` stays low. The core finishes the running and
    the pending job with the configuration that it copied at ``START``, and a
-   BIST run goes on. Its results are read after the ring reset ends.
+   BIST run goes on. Its results are read after the ring reset ends, and
+   ``JOBS_DONE`` reads the count kept in the core, as before the reset.
 
 BIST
 ----

@@ -214,11 +214,12 @@ A job ends when its last total has been transferred on the east port and its
 whole stream of ``VECTOR_BEATS`` beats has been accepted and framed. Only then
 does the pending job move to the running slot. ``STATUS.DONE`` is set when a
 job ends with no job pending and is cleared when a ``START`` is accepted. A
-job that ends while another is pending leaves ``DONE`` low. Because the next
-job starts only after the pipeline has drained (see *Pipeline*) and then needs
-its own first weight read, chained jobs are separated by about ``ROWS + 23``
-cycles or more. The workload run measured 144 cycles between its two jobs.
-The throughput figure is therefore measured within a job.
+job that ends while another is pending leaves ``DONE`` low. Because the
+pending job starts its first block only after the running job has ended and
+that block then passes the whole pipeline (see *Pipeline*), two job ends are
+at least ``ROWS + 35`` cycles apart. *Interface of the spmv_tile*, section
+*JOBS_DONE*, derives the bound. The workload run measured 144 cycles between
+its two jobs. The throughput figure is therefore measured within a job.
 
 The sticky error bits 8 to 10 are set in the core. An error raised in the
 same cycle as an accepted ``CLEAR`` stays set.
@@ -1008,3 +1009,210 @@ In run 13 the skew over all sinks was 68.3 ps at SS (flops 35.4 ps, macro
 clock pins 236.1 to 292.0 ps) and the insertion delay 292.0 ps. The project's
 clock check (``make clock-check``) measures both figures, and the fast corner
 and ``ring_clk`` are reported only.
+
+Completed-job count (release 1.3)
+---------------------------------
+
+Release 1.3 adds the read-only ring register ``JOBS_DONE`` at 0x0B, which
+counts the jobs that have ended since the last core reset. *Interface of the
+spmv_tile*, section *JOBS_DONE*, gives its behaviour and read timing. Ports,
+the other registers and the timing of their responses, BIST, scan and resets
+stay those of release 1.2. The change is made at both levels as an ECO on
+release 1.2's routed database, whose RTL, scripts and layout stay frozen. The
+changed RTL and bench are kept as patches in ``eco/``, which ``make`` applies
+to a copy under the build folder. The new cells are placed in free sites near
+their loads with every existing cell in place, only the new and changed nets
+are routed, and release 1.2's setup and hold limits apply.
+
+Count
+~~~~~
+
+``block_sequencer`` keeps an 8-bit count in Gray code. At the end of every
+cycle in which ``job_end`` is high it takes the Gray code of its binary value
+plus one, and the sequencer's reset, the core reset one cycle after the port
+flops, clears it. ``job_end`` is high for exactly one cycle a job, because the
+same edge empties the running slot, and a refused ``START``, a ``CLEAR`` or a
+BIST run never raises it. The count does not take ``bist_end``, which flushes
+the banks and FIFOs, because a BIST run must leave it as it is. Each step
+changes one bit, the wrap from 255 to 0 included (0x80 to 0x00). The count
+leaves the core straight from its flops, with no logic ahead of the crossing.
+
+An assertion in ``block_sequencer`` checks in every cycle out of reset that
+the next count differs from the present one in at most one bit. The crossings
+check of sign-off does not judge Gray coding, so a binary count would pass it,
+and this assertion is what catches one. It runs in RTL simulation. A netlist
+has no assertion, and there the bench's reads of ``JOBS_DONE`` stand in.
+
+Crossing
+~~~~~~~~
+
+``ring_bridge`` takes the count into the ring domain beside the status bits.
+
+=================== ===== ========== ====== ========================================
+Register            Bits  Clock      Reset  Takes
+=================== ===== ========== ====== ========================================
+count               8     clk        core   its Gray successor at ``job_end``
+first stage         8     ring_clk   none   the count
+second stage        8     ring_clk   none   the first stage
+previous sample     8     ring_clk   none   the second stage
+held count          8     ring_clk   none   the second stage, when it equals the
+                                            previous sample in all eight bits
+=================== ===== ========== ====== ========================================
+
+The two stages are the project's ``synchronizer``, one a bit. A Gray count
+read through per-bit synchronizers is exact while it changes at most once in a
+sampling window, and job ends are at least 37.3 ns apart at six rows against a
+``ring_clk`` period of 4.0 ns. The held count guards against the core reset,
+which clears up to eight bits on one edge. The bits reach their first stages
+with delays that differ by up to the crossing's bound of 0.909 ns, so a
+``ring_clk`` edge can sample a mixture of the old count and zero. The mixture
+lasts one sample, because the count then holds zero for far longer than a
+period, and the held count takes only a value on which two successive samples
+agree. It therefore goes from the count before the reset straight to zero.
+``JOBS_DONE`` reads the held count.
+
+The comparison is made behind the synchronizer, between the second stage and
+the previous sample. Comparing the first stage with the second would save the
+previous sample, but a first stage must feed its second stage and nothing
+else. It may still be resolving when the next edge takes it, and the crossings
+check rejects any other load. The previous sample costs one ``ring_clk``
+cycle of latency, which the read timing of the interface includes.
+
+The ring-side registers take no reset. They hold no control state, and a ring
+reset must leave ``JOBS_DONE`` readable as before. After power-up, and after
+a scan load, they hold a valid count once a core reset has passed through
+them.
+
+In ``func`` and ``bist`` the count's paths fall under the existing exception
+from ``clk`` to ``ring_clk`` (0.909 ns at most, hold not checked), and in
+``shift`` and ``capture`` they are ordinary same-clock paths, so the SDC files
+do not change. Each ECO sign-off configuration lists the count as a
+synchroniser crossing of its own. The common part, which release 1.2's
+configurations read as well, does not, because there a name that matches
+nothing fails.
+
+Read mux
+~~~~~~~~
+
+``ring_registers`` returns the held count in bits 7..0 for address 0x0B and
+zero in bits 15..8. In release 1.2 that address takes the default of the read
+mux and reads zero, so the change ORs into read-data bits 7..0 the held count
+gated by a decode of 0x0B. Bits 15..8 and every other address keep their
+logic. Two groups of existing nets change. The eight bits of the address
+register ``u_ring_node.packet[2]`` each gain a load for the decode, and
+read-data bits 7..0 pass one more gate on their way to the reply register
+``u_ring_node.out_data[3]``. Where synthesis has merged the read mux into that
+register's input logic, the changed nets are the D inputs of
+``out_data[3][7:0]`` instead. The path from the address register through the
+decode and the mux to the reply register has the whole 4.0 ns period.
+
+Scan chains
+~~~~~~~~~~~
+
+The 40 new flops are scan flops like all others and join the 16 existing
+chains, so the scan ports and the number of chains stay as they are. Each
+group enters a chain as one run between two neighbouring flops. The eight
+count flops form one run, and the 32 ring-side flops four runs of two bits
+each, with each bit's first stage, second stage, previous sample and held
+count in that order, so that most scan hops follow a functional net. A run
+goes into the chain that passes nearest its flops, and no chain takes more
+than 16. Every run has an even length, so each chain keeps its inversion
+parity, and no run ends a chain, so no chain ends on a first stage. At six
+rows the chains grow from 571 or 572 flops (run 15) to at most 588, 3.0% above
+the shortest, and a load takes up to 588 shift cycles. At eight rows they
+grow from 676 or 677 (run 16) to at most 693, 2.5% above the shortest. Both
+stay within the 5% limit.
+
+Size of the ECO
+~~~~~~~~~~~~~~~
+
+The estimate below is counted from the logic and holds at both levels. The
+kit's scan flop has only an inverted output, so a flop that feeds another
+flop or a loop directly costs an inverter. The flow repairs hold to 16 ps at
+FF, and in run 04, 6,060 of the 9,144 scan inputs had 10 to 20 ps of hold
+slack before repair, a hop between flops of one leaf, and at a margin of
+15 ps 3,626 of them got a buffer. That share, about 40%, is taken here for the
+45 scan inputs that the ECO connects and the 16 paths from stage to stage
+without logic.
+
+======================================= ====== ===========================================
+Cells                                   Count  Basis
+======================================= ====== ===========================================
+count flops                             8
+Gray step                               42     parity of the count (7), lowest set bit
+                                               and the bit to flip (14), next value with
+                                               ``job_end`` and reset (16), inversions (5)
+ring-side flops                         32     first and second stage, previous sample
+                                               and held count of each bit
+compare and load                        19     eight XOR and three gates to reduce them,
+                                               eight load selects
+inversions behind ring-side flops       24     first stage, second stage and held count
+                                               of each bit
+decode of 0x0B and read-data OR         12     four for the decode, eight AO21
+hold buffers                            25     18 for scan inputs, 7 for stage to stage
+buffers on the count's wires            8      one a bit from the sequencer to
+                                               ``ring_bridge``, at most
+total (``cells_added``)                 170
+======================================= ====== ===========================================
+
+No existing cell moves (``cells_moved`` zero), and fill cells removed to make
+room are not counted. Every new cell drives one new net, and the existing
+nets whose pins change are these:
+
+======================================= ====== ===========================================
+Existing nets                           Count  Change
+======================================= ====== ===========================================
+``job_end``                             1      gains the count's enable
+sequencer reset                         1      the branch nearest the count gains its
+                                               clear
+address register ``packet[2]``          8      one load each for the decode
+read-data bits 7..0                     8      cut by the OR, loads moved to its output
+clock leaves                            4      one of ``clk`` for the count, about three
+                                               of the ring tree for the ring-side flops
+``scan_en`` branches                    3      scan enables of the new flops
+scan hops                               5      one at the head of each run
+total                                   30
+======================================= ====== ===========================================
+
+Where synthesis did not keep ``job_end`` as one net, the four nets that make
+it each gain a load instead. With the 170 new nets, about 200 nets are routed
+again at each level (``nets_rerouted``). The ECO's goals are twice these
+estimates: at most 340 cells added and 400 nets rerouted, and no cell moved.
+The new sinks on the clock leaves change the clock tree, so the 40 new flops
+stand as named exceptions in the ECO's frozen comparison. That comparison
+leaves out cells without signal pins, so the fill removed changes neither the
+placement nor the cell counts. It takes no exception, because an exception
+that matches no change fails the check. The hold and wire buffers are the
+least certain rows, and at eight rows the ring node stands in the south-east
+corner, further from the sequencer than at six.
+
+Verification
+~~~~~~~~~~~~
+
+Two assertions cover the count beyond the reads of ``JOBS_DONE`` in the
+bench's runs. Each must be seen to fail once on a bad input.
+
+* At every job end, the transfer of the job's last total comes at least
+  ``ROWS + 35`` ``clk`` cycles after that of the previous job, checked from
+  the ports in every run. A run of one-block jobs back to back, with their
+  beats offered early and the east port always ready, must reach the bound
+  exactly (41 cycles at six rows, 43 at eight) at least once, and it fails
+  with the bound raised to ``ROWS + 36``.
+* In ``block_sequencer``, the count changes in at most one bit a cycle out of
+  reset, as above. It fails on a count that steps in binary.
+
+Every read of ``JOBS_DONE`` is checked against both columns of the table in
+*Interface of the spmv_tile*, section *JOBS_DONE*, lower bounds included: a
+read never counts a job that ended less than 12 ns before, and up to edge 3
+after ``rst_n`` falls it returns the count before the reset. In simulation
+without delays the first ``ring_clk`` edge after the count changes, at a job
+end or at the clear of a core reset, takes the new value, so the held count
+changes at the fourth edge after the change exactly. A ``ring_clk`` edge at
+the same instant as the change may take it or not, and such a change is left
+out of this check. Reads that take their values at the third and fourth edge
+after a job end and after a core reset of the minimum length in mid-job
+therefore tell the agreement stage from a count read straight from the second
+stage (second edge) or a held count loaded without the comparison (third
+edge). A mixed sample needs skew between the bits, which no simulation of the
+project shows, so the comparison itself rests on the argument above and on
+the equivalence of the ECO netlist with the changed RTL.
