@@ -717,6 +717,18 @@ every bench run named below is still to be written.
        specification's figures.
      - crossings, frozen and goals checks of both ECO configurations
      - goals specified; configurations to follow
+   * - E8
+     - The first RTL of the change returned the held count to the read mux as
+       it stands, in Gray code, while the interface defines ``JOBS_DONE`` as
+       the count modulo 256. After two jobs a read returned 3. The
+       specification's read mux and its size estimate had the same omission.
+       The bench on the patched copy found it in every run that ends a job.
+     - serious
+     - ``job_count_sync`` decodes the held count to binary (seven XOR gates)
+       before the read mux, and the specification counts them (177 cells).
+     - bench of both ECO configurations, every ``JOBS_DONE`` read against the
+       model's count
+     - fixed in the RTL patch; bench passes at both levels
 
 .. list-table::
    :header-rows: 1

@@ -1027,9 +1027,10 @@ are routed, and release 1.2's setup and hold limits apply.
 Count
 ~~~~~
 
-``block_sequencer`` keeps an 8-bit count in Gray code. At the end of every
-cycle in which ``job_end`` is high it takes the Gray code of its binary value
-plus one, and the sequencer's reset, the core reset one cycle after the port
+The count is held in the sequencer's job counter (``u_job_counter`` in
+``block_sequencer``, module ``job_counter``), 8 bits in Gray code. At the end
+of every cycle in which ``job_end`` is high it takes the Gray code of its
+binary value plus one, and the sequencer's reset, the core reset one cycle after the port
 flops, clears it. ``job_end`` is high for exactly one cycle a job, because the
 same edge empties the running slot, and a refused ``START``, a ``CLEAR`` or a
 BIST run never raises it. The count does not take ``bist_end``, which flushes
@@ -1037,8 +1038,9 @@ the banks and FIFOs, because a BIST run must leave it as it is. Each step
 changes one bit, the wrap from 255 to 0 included (0x80 to 0x00). The count
 leaves the core straight from its flops, with no logic ahead of the crossing.
 
-An assertion in ``block_sequencer`` checks in every cycle out of reset that
-the next count differs from the present one in at most one bit. The crossings
+An assertion in the job counter checks the register itself in every cycle
+out of reset: it differs from its value one cycle earlier in exactly one bit
+after a cycle with ``job_end`` high, and in none after any other. The crossings
 check of sign-off does not judge Gray coding, so a binary count would pass it,
 and this assertion is what catches one. It runs in RTL simulation. A netlist
 has no assertion, and there the bench's reads of ``JOBS_DONE`` stand in.
@@ -1046,7 +1048,8 @@ has no assertion, and there the bench's reads of ``JOBS_DONE`` stand in.
 Crossing
 ~~~~~~~~
 
-``ring_bridge`` takes the count into the ring domain beside the status bits.
+``ring_bridge`` takes the count into the ring domain beside the status bits,
+in its ``u_job_count_sync`` (module ``job_count_sync``).
 
 =================== ===== ========== ====== ========================================
 Register            Bits  Clock      Reset  Takes
@@ -1069,7 +1072,8 @@ with delays that differ by up to the crossing's bound of 0.909 ns, so a
 lasts one sample, because the count then holds zero for far longer than a
 period, and the held count takes only a value on which two successive samples
 agree. It therefore goes from the count before the reset straight to zero.
-``JOBS_DONE`` reads the held count.
+``JOBS_DONE`` reads the held count decoded from Gray code, bit *i* being the
+parity of held-count bits 7 to *i*, so that a read returns the count itself.
 
 The comparison is made behind the synchronizer, between the second stage and
 the previous sample. Comparing the first stage with the second would save the
@@ -1094,10 +1098,10 @@ nothing fails.
 Read mux
 ~~~~~~~~
 
-``ring_registers`` returns the held count in bits 7..0 for address 0x0B and
-zero in bits 15..8. In release 1.2 that address takes the default of the read
-mux and reads zero, so the change ORs into read-data bits 7..0 the held count
-gated by a decode of 0x0B. Bits 15..8 and every other address keep their
+``ring_registers`` returns the decoded count in bits 7..0 for address 0x0B
+and zero in bits 15..8. In release 1.2 that address takes the default of the
+read mux and reads zero, so the change ORs into read-data bits 7..0 the
+decoded count gated by a decode of 0x0B. Bits 15..8 and every other address keep their
 logic. Two groups of existing nets change. The eight bits of the address
 register ``u_ring_node.packet[2]`` each gain a load for the decode, and
 read-data bits 7..0 pass one more gate on their way to the reply register
@@ -1148,11 +1152,13 @@ compare and load                        19     eight XOR and three gates to redu
                                                eight load selects
 inversions behind ring-side flops       24     first stage, second stage and held count
                                                of each bit
+Gray decode of the held count          7      XOR of each bit with the decoded bit
+                                               above it
 decode of 0x0B and read-data OR         12     four for the decode, eight AO21
 hold buffers                            25     18 for scan inputs, 7 for stage to stage
 buffers on the count's wires            8      one a bit from the sequencer to
                                                ``ring_bridge``, at most
-total (``cells_added``)                 170
+total (``cells_added``)                 177
 ======================================= ====== ===========================================
 
 No existing cell moves (``cells_moved`` zero), and fill cells removed to make
@@ -1175,9 +1181,10 @@ total                                   30
 ======================================= ====== ===========================================
 
 Where synthesis did not keep ``job_end`` as one net, the four nets that make
-it each gain a load instead. With the 170 new nets, about 200 nets are routed
-again at each level (``nets_rerouted``). The ECO's goals are twice these
-estimates: at most 340 cells added and 400 nets rerouted, and no cell moved.
+it each gain a load instead. With the 177 new nets, about 200 nets are routed
+again at each level (``nets_rerouted``). The ECO's goals are twice the
+estimates made before the Gray decode was counted, 170 cells and 200 nets: at
+most 340 cells added and 400 nets rerouted, and no cell moved.
 The new sinks on the clock leaves change the clock tree, so the 40 new flops
 stand as named exceptions in the ECO's frozen comparison. That comparison
 leaves out cells without signal pins, so the fill removed changes neither the
@@ -1198,8 +1205,9 @@ bench's runs. Each must be seen to fail once on a bad input.
   beats offered early and the east port always ready, must reach the bound
   exactly (41 cycles at six rows, 43 at eight) at least once, and it fails
   with the bound raised to ``ROWS + 36``.
-* In ``block_sequencer``, the count changes in at most one bit a cycle out of
-  reset, as above. It fails on a count that steps in binary.
+* In the job counter, the count register changes in one bit after a job end
+  and in none otherwise, as above. It fails on a count register that steps in
+  binary, even where the Gray next value is still computed.
 
 Every read of ``JOBS_DONE`` is checked against both columns of the table in
 *Interface of the spmv_tile*, section *JOBS_DONE*, lower bounds included: a

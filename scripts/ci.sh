@@ -27,6 +27,12 @@ step function signoff run signoff/spmv_tile.toml --only lock,design,bench,mutant
 # the bench of the eight-row level
 step function_rows8 signoff run signoff/spmv_tile_rows8.toml --only lock,design,bench --out build/signoff/function_rows8 -j 8
 
+# the bench of both ECO configurations, on copies of the sources with eco/*.patch applied
+step eco_source make eco-source
+step function_eco signoff run signoff/spmv_tile_eco.toml --only lock,design,bench --out build/signoff/function_eco -j 8
+step eco_source_rows8 make eco-source LEVEL=spmv_tile_rows8
+step function_eco_rows8 signoff run signoff/spmv_tile_rows8_eco.toml --only lock,design,bench --out build/signoff/function_eco_rows8 -j 8
+
 # flow through placement, which stops on an unconstrained endpoint, an unmatched
 # constraint, an illegal macro or an unconnected supply
 step place make place NUM_CORES=4

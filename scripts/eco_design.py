@@ -37,6 +37,11 @@ bench["inc"] = [moved(name) for name in bench.get("inc") or []]
 bench["data"] = [moved(name) for name in bench.get("data") or []]
 bench["defines"] = (bench.get("defines") or {}) | {"SPMV_CASES": f'"{prefix}/tests/cases/"'}
 
+# the completed-job count adds the run of short jobs back to back, which takes a third of the
+# release's runs' time again (0.5 s against 1.6 s at six rows)
+bench["plusargs"] = bench["plusargs"] + ["+test=jobs"]
+bench["seconds"] = bench["seconds"] + 3
+
 out = Path(args.out)
 out.parent.mkdir(parents=True, exist_ok=True)
 out.with_suffix(".new").write_text(json.dumps(design, indent=2) + "\n")

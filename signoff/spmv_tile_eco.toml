@@ -29,17 +29,20 @@ reason = "sum_data[255:192] carry rows 6 and 7, which are not built at ROWS = 6,
 [frozen]
 start = "$build/flow/results/asap7/spmv_tile/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# exceptions are set from the frozen check of the first ECO build, with names as it prints them,
-# each added to the reason. Expected:
-#   "*u_job_counter.*"    clock_tree, eight new count flops on clk
-#   "*u_job_count_sync.*" clock_tree, sixteen synchronizer and eight agreement flops on ring_clk
-#   gates of the ring read mux and the job end that the new mapping replaces, placement
-except = []
+# the 40 new flops are new sinks of the clock tree: the count on leaves of clk, the
+# synchronizers, previous samples and held count on leaves of the ring clock
+except = [
+  "u_core.u_block_sequencer.u_job_counter.count*",
+  "u_ring_bridge.u_job_count_sync.gen_bit_sync*",
+  "u_ring_bridge.u_job_count_sync.previous_sample*",
+  "u_ring_bridge.u_job_count_sync.held_count*",
+]
+reason = "u_job_counter.count (8 flops on clk) and u_job_count_sync's first and second stages, previous sample and held count (32 flops on ring_clk) are the completed-job count's new registers, added as sinks of existing clock leaves; no cell of the tree is added, moved or removed"
 
-# placeholders at twice the estimate of 140 cells and 200 nets, until the specification sets them
+# the specification's goals, twice its estimates of 170 cells and 200 nets
 [[goal]]
 figure = "cells_added"
-max = 280
+max = 340
 
 [[goal]]
 figure = "nets_rerouted"
@@ -54,4 +57,4 @@ max = 0
 scheme = "synchroniser"
 from = ["*u_job_counter.*"]
 to = ["*u_job_count_sync.*"]
-reason = "the Gray count of ended jobs changes one bit at a time, at most once in six ring_clk periods, into two-flop synchronisers on ring_clk; an agreement register takes their output only when two successive samples agree, which covers the bits that a core reset clears at once"
+reason = "the Gray count of ended jobs changes one bit at a time, at most once in 9.3 ring_clk periods, into two-flop synchronisers on ring_clk; the held count takes their output only when it equals the previous sample in all eight bits, which covers the bits that a core reset clears at once"
