@@ -192,10 +192,12 @@ A port budget counts from the register that is nearest the mean clock
 arrival at both corners, named by ``-reference_pin``. The file therefore
 holds exactly when it is read with the hand-off netlist. Sign-off picks its
 reference register in each corner's own session, so a port slack read with
-these files can differ from sign-off's by the offset of the two registers
-from the mean, a few picoseconds. A chip that times the tile by its Liberty
-view takes only the clocks, their uncertainty and the case analysis from the
-file, because the budgets are already in the view's arcs.
+these files can differ from sign-off's by the arrival difference of the two
+registers. The largest such difference is 1.86 ps, for the early arrival at
+FF in ``shift`` and ``capture`` at eight rows (run 19). A chip that
+times the tile by its Liberty view takes only the clocks, their uncertainty
+and the case analysis from the file, because the views' arcs count from the
+tile's clock pin and need no register inside the tile.
 
 Pin orders
 ~~~~~~~~~~
@@ -242,8 +244,10 @@ view and early view in a wrapper, reads the stand-alone SDC file there with
 its driving cells and compares every port's worst setup and hold slack with
 the one in sign-off's path table (``timing/MODE/CORNER/sta.tsv``). A port
 budget counts from a register inside the tile, which the views don't hold,
-so the budget is moved to the clock edge at the source by that register's
-clock arrival in a flat OpenSTA session of the same constraints, driving
+so the budget is moved to the clock edge at the source by the clock arrival
+of the register that sign-off counted it from in that mode and corner (read
+from sign-off's resolved constraints, ``timing/MODE/CORNER/effective.sdc``),
+in a flat OpenSTA session of the same constraints, driving
 cells included, as sign-off times it. A port that only one side times, a
 session that doesn't finish, and an input pin whose checks differ between
 the two views fail the check, as does a difference beyond these bounds, at
@@ -252,49 +256,48 @@ both corners:
 ============== ======== ====================================================
 Check          Bound    Reason
 ============== ======== ====================================================
-hold, better   1.0 ps   A view must never be optimistic for hold. What
-                        remains is the budgets' reference register: the SDC
-                        files name one for both corners, while sign-off
-                        picks the register nearest the mean in each
-                        corner's own session, which moves every budget of a
-                        clock either way by the two registers' offset, at
-                        most 0.33 ps
-hold, worse    1.0 ps   twice the largest difference measured (0.41 ps at
-                        SS), rounded up
-setup          1.0 ps   The reference register moves a setup budget either
-                        way as well. The largest difference measured was
-                        0.45 ps at SS, 0.33 ps of it from the reference
-                        register. The rest, up to 0.13 ps in every mode, was
-                        not traced. Merged conditional arcs can only make
-                        the view read worse
+hold, better   0.5 ps   A view must never be optimistic for hold. The
+                        largest difference measured on run 25 was
+                        0.12 ps, and the bound keeps about four times that
+hold, worse    0.5 ps   as for hold, better
+setup          0.5 ps   as for hold, better. Merged conditional arcs can
+                        only make the view read worse
 ============== ======== ====================================================
+
+Until release 1.2 the check moved every budget by the file's register. At
+eight rows that register's early arrival at FF in ``shift`` and
+``capture`` lies 1.86 ps after that of the register sign-off picks there,
+so every input read 1.9 ps better for hold than at sign-off and every
+output 1.9 ps worse, although each arc agreed with flat timing. The run
+record *Release 1.2 from one clean checkout* gives the registers and their
+arrivals.
 
 The check also times the views against flat timing without the derates, and
 with the chip's derates applied to them again (see Derates). The resets are
 reported and not judged: their bound has ``-ignore_clock_latency``, which no
 timing arc can state, so their checks count the clock tree and read 64 to
 184 ps better than at sign-off. The chip keeps the tile's resets under its
-own reset constraints. The lowest and highest differences on run 18's
-database (release 1.0's), in ps, with a positive figure for a view that reads better than
+own reset constraints. The lowest and highest differences at six rows
+(run 25), in ps, with a positive figure for a view that reads better than
 sign-off:
 
 ======== ======== ============== ============== ============== ==============
 Mode     Corner   Input setup    Input hold     Output setup   Output hold
 ======== ======== ============== ============== ============== ==============
-func     slow     -0.1 to 0.0    0.0 to +0.3    0.0 to 0.0     -0.4 to 0.0
-func     fast     0.0 to +0.1    -0.1 to +0.1   -0.1 to -0.1   -0.1 to 0.0
-shift    slow     -0.4 to -0.4   +0.1 to +0.1   +0.3 to +0.3   -0.2 to -0.2
-shift    fast     -0.1 to -0.1   +0.1 to +0.1   +0.1 to +0.1   -0.1 to -0.1
-bist     slow     -0.1 to 0.0    0.0 to +0.3    0.0 to 0.0     -0.4 to 0.0
-bist     fast     0.0 to +0.1    -0.1 to +0.1   -0.1 to -0.1   -0.1 to 0.0
-capture  slow     -0.4 to -0.4   +0.1 to +0.1   +0.3 to +0.3   -0.2 to -0.2
-capture  fast     -0.1 to -0.1   +0.1 to +0.1   +0.1 to +0.1   -0.1 to -0.1
+func     slow     -0.1 to 0.0    0.0 to 0.0     0.0 to 0.0     -0.1 to 0.0
+func     fast     -0.1 to 0.0    0.0 to 0.0     0.0 to 0.0     -0.1 to 0.0
+shift    slow     -0.1 to -0.1   0.0 to 0.0     0.0 to 0.0     -0.1 to -0.1
+shift    fast     -0.1 to -0.1   0.0 to 0.0     0.0 to 0.0     -0.1 to -0.1
+bist     slow     -0.1 to 0.0    0.0 to 0.0     0.0 to 0.0     -0.1 to 0.0
+bist     fast     -0.1 to 0.0    0.0 to 0.0     0.0 to 0.0     -0.1 to 0.0
+capture  slow     -0.1 to -0.1   0.0 to 0.0     0.0 to 0.0     -0.1 to -0.1
+capture  fast     -0.1 to -0.1   0.0 to 0.0     0.0 to 0.0     -0.1 to -0.1
 ======== ======== ============== ============== ============== ==============
 
 ``make views-model-check-bad`` moves one arc of a view at a time, as listed
 in ``tests/cases/views_model_bad.txt``, and each must be refused with its own
-message. Two of the cases make a view 2 ps optimistic for hold, once at an
-output and once at an input.
+message. Three of the cases make a view optimistic for hold: 2 ps at an
+output and at an input, and 1 ps at an input in ``shift`` at FF.
 
 Placement
 ---------
@@ -516,18 +519,15 @@ Open items
 * Timing and power through the macros rest on the platform's abstract macro
   views, which have a typical corner only, so every figure through a macro is
   an estimate, and the macros' own power is counted at the typical corner.
-* The timing models agree with flat sign-off within 0.5 ps on run 18's
-  database and within 1 ps on run 20's, every port, mode and corner. They
-  are written for the constraints' driving cell, so a chip driver of
-  another strength sees the tile's pin wires a little differently.
-* The eight-row views of run 19 fail the model check. In ``shift`` and
-  ``capture`` at FF every input reads 1.8 to 1.9 ps better for hold than
-  flat sign-off and every output 1.9 ps worse, and in ``func`` and ``bist``
-  at SS 40 inputs read 1.01 ps worse for setup. The offset is the same at
-  every port, which points at the budgets' reference register in those
-  sessions rather than at an arc, but the cause was not traced. Until it is,
-  the eight-row input hold budgets in ``shift`` and ``capture`` must be
-  taken 1.9 ps smaller than the views state.
+* The six-row timing models agree with flat sign-off within 0.12 ps (run
+  25), every port, mode and corner. At eight rows no run of release 1.2's
+  commit that ran the model check has a record yet. They are written for the
+  constraints' driving cell, so a chip driver of another strength sees the
+  tile's pin wires a little differently.
+* The SDC files name one reference register for both corners. Read with the
+  hand-off netlist, their input hold budgets at eight rows in ``shift`` and
+  ``capture`` at FF are therefore 1.86 ps looser than sign-off's, and
+  their output hold budgets 1.86 ps tighter.
 * The reset inputs' bound can't be stated in a timing arc and is not held
   against sign-off by the model check.
 * The SDF reader matches none of the conditional arcs of the AO, OA and

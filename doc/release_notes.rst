@@ -9,22 +9,27 @@ strap pairs come every 42 tracks in place of 84, and each running-sum macro
 has a second M5 pair, so that the static drop with any BIST group under test
 stays within the tile's 10.5 mV on each rail. ``make ir-bist`` measures it on
 the routed database with sign-off's workload power, as a step of
-``make signoff``. The timing views now agree with flat sign-off within 1 ps
-at every port, and ``make views-model-check`` refuses a view that is more
-than 1 ps optimistic for hold. The ECO stage restarts when the router finds
-a pin without access point.
+``make signoff``. The view model check now counts each port budget from
+the register that sign-off counted it from. The six-row views agree with
+flat sign-off within 0.12 ps at every port (run 25), and
+``make views-model-check`` refuses a view that is more than 0.5 ps off, in
+either direction. The ECO stage restarts
+when the router finds a pin without access point.
 
-The figures come from run 20 (``spmv_tile``) and run 19
-(``spmv_tile_rows8``), whose flows ran from clean checkouts of ``ebb84ea``
-(*Release 1.2, power grid for memory BIST*, among the run records).
+Release 1.2 is commit ``56d2d10``. At six rows it was built from a clean
+checkout of that commit by ``make signoff`` with ``SIGNOFF_FLAGS=--release``
+(run 25, *Release 1.2 from one clean checkout* among the run records). It
+gave SIGNOFF PASS (30 checks, ``rebuilt`` and ``record`` included), passed
+all 16 own steps and rebuilt run 20's database and views byte for byte, so
+the six-row checksums below hold for run 25 as well. The clean eight-row run
+of ``56d2d10`` (run 24) was killed for want of memory in its ECO stage and
+is still to be repeated, so the eight-row figures and checksums are run
+19's (*Release 1.2, power grid for memory BIST*).
 
-Both levels give SIGNOFF PASS with ``signoff run --release`` (30 checks,
-``rebuilt`` and ``record`` included). At six rows all 16 steps of
-``make signoff`` pass: setup +50.5 ps at SS, hold +7.7 ps at FF, 88.35 mW,
-a functional drop of 7.09 mV and 9.43 mV with group 1 under BIST. At eight
-rows setup is +25.3 ps, hold +8.7 ps after the ECO stage added 19 cells,
-106.98 mW, and 9.15 mV with the worst BIST group (group 1 on VSS). 14 of its 16 steps
-pass; the two view model steps fail (below).
+At six rows setup is +50.5 ps at SS, hold +7.7 ps at FF, 88.35 mW, a
+functional drop of 7.09 mV and 9.43 mV with group 1 under BIST. At eight rows
+setup is +25.3 ps, hold +8.7 ps after the ECO stage added 19 cells,
+106.98 mW, and 9.15 mV with the worst BIST group (group 1 on VSS).
 
 The checksums of the six-row views of run 20 (``build/handoff``):
 
@@ -90,15 +95,13 @@ spmv_tile.capture.fast.lib       03d9b2ec8747f83361fd6a8ec2a3552d0bd2e01d1401bc5
 spmv_tile.capture.fast.early.lib cdc0fca5dbb422faffe434cae2d8aea5a1cc32fab02ff9f91faeaeace905ed0f
 ================================ ================================================================
 
-Open items of release 1.2: the eight-row views fail the model check by a
-uniform 1.9 ps for hold in ``shift`` and ``capture`` at FF (*Integration of
-the spmv_tile*, Open items), so ``views-model-check`` and its bad-case step
-fail at that level. Both levels' flows ran from clean checkouts of
-``ebb84ea``, and their final sign-off ran in the same build folders after
-the later commits (the ECO fix at eight rows, the view writer, the views and
-the records), not as one uninterrupted run of the final commit. The eight-row
-drop with release 1.1's grid is known only from the placed database. The
-rest are release 1.1's.
+Open items of release 1.2: the clean run of ``56d2d10`` at eight rows, whose
+views have not yet passed the model check in a run whose record stands. The
+eight-row drop with release 1.1's grid is known only from the placed
+database. The SDC files name one reference register for both corners, so
+read with the hand-off netlist their hold budgets can differ from sign-off's
+by up to 1.86 ps (eight rows, ``shift`` and ``capture`` at FF). The rest are
+release 1.1's.
 
 Release 1.1
 -----------

@@ -1152,7 +1152,7 @@ compare and load                        19     eight XOR and three gates to redu
                                                eight load selects
 inversions behind ring-side flops       24     first stage, second stage and held count
                                                of each bit
-Gray decode of the held count          7      XOR of each bit with the decoded bit
+Gray decode of the held count           7      XOR of each bit with the decoded bit
                                                above it
 decode of 0x0B and read-data OR         12     four for the decode, eight AO21
 hold buffers                            25     18 for scan inputs, 7 for stage to stage

@@ -25,11 +25,16 @@ Run                        Commit  Stage        WNS (ps) TNS (ps)  Hold     Over
 13 whole flow, closure     c77ba4d final        +41.4    0         +5.3     0         0 (deck)    27,970 die (56.0%)
 14 release candidate       42176c3 final        +41.4    0         +5.3     0         0 (deck)    27,970 die (56.0%)
 15 release 1.0             8bdc8ba final        +41.4    0         +5.3     0         0 (deck)    27,970 die (56.0%)
-16 eight rows, first run  d4d65c3 final        +32.2    0         +5.4     0         0 (deck)    34,260 die (56.0%)
-17 release 1.1, 8 rows    7641e91 final        +29.8    0         +9.7     0         0 (deck)    34,260 die (56.0%)
-18 release 1.0 rebuilt    c5a7b48 final        +41.4    0         +5.3     0         0 (deck)    27,970 die (56.0%)
-19 release 1.2, 8 rows    ebb84ea final        +25.3    0         +8.7     0         0 (deck)    34,260 die (56.0%)
-20 release 1.2, 6 rows    ebb84ea final        +50.5    0         +7.7     0         0 (deck)    27,970 die (56.1%)
+16 eight rows, first run   d4d65c3 final        +32.2    0         +5.4     0         0 (deck)    34,260 die (56.0%)
+17 release 1.1, 8 rows     7641e91 final        +29.8    0         +9.7     0         0 (deck)    34,260 die (56.0%)
+18 release 1.0 rebuilt     c5a7b48 final        +41.4    0         +5.3     0         0 (deck)    27,970 die (56.0%)
+19 release 1.2, 8 rows     ebb84ea final        +25.3    0         +8.7     0         0 (deck)    34,260 die (56.0%)
+20 release 1.2, 6 rows     ebb84ea final        +50.5    0         +7.7     0         0 (deck)    27,970 die (56.1%)
+21 release 1.1, 8 rows     c5a7b48 detail route .        .         .        .         stopped     .
+22 release 1.2 clean, 8    56d2d10 own steps    +25.3    0         +8.7     0         0 (deck)    logs lost
+23 release 1.2 clean, 6    56d2d10 own steps    +50.5    0         +7.7     0         0 (deck)    logs lost
+24 release 1.2 clean, 8    56d2d10 ECO stage    .        .         .        0         killed      .
+25 release 1.2 clean, 6    56d2d10 own steps    +50.5    0         +7.7     0         0 (deck)    27,970 die (56.1%)
 ========================== ======= ============ ======== ========= ======== ========= =========== =====================
 
 Overflow is the share of overflowed tiles in global placement's congestion

@@ -28,8 +28,10 @@ step() {
 step views make -j4 handoff-views LEVEL="$level"
 
 # the sign-off command on the final database, every check in every mode
-# SIGNOFF_FLAGS may add --release or --record
-step signoff signoff run "signoff/$level.toml" -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_FLAGS:-}
+# SIGNOFF_FLAGS may add --release or --record. Its timing sessions take about 20 GB together, so
+# it waits for the route lock rather than run beside another level's detailed route
+route_lock=${FLOW_ROUTE_LOCK:-/tmp/spmv_tile_detail_route.lock}
+step signoff flock "$route_lock" signoff run "signoff/$level.toml" -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_FLAGS:-}
 grep -E "^SIGNOFF" "$log/signoff.log" || echo "signoff: no verdict line"
 
 # the project's own checks on the same database

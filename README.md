@@ -16,7 +16,7 @@ is set by the design's own define `SPMV_ROWS`:
 
 | Release | Commit | Runs | What it brought |
 |---|---|---|---|
-| 1.2 | this commit | 19 (eight rows), 20 (six rows) | a power grid for memory BIST, the drop under BIST as an own step, timing views within 1 ps of flat sign-off at six rows |
+| 1.2 | `56d2d10` | 25 (six rows), from a clean checkout of `56d2d10`; 19 (eight rows), flow at `ebb84ea` | a power grid for memory BIST, the drop under BIST as an own step, timing views within 0.12 ps of flat sign-off at six rows |
 | 1.1 | `c5a7b48` | 17, 18 | the eight-row level, the ECO stage, early views and hold budgets |
 | 1.0 | `8bdc8ba` | 15 | the six-row tile |
 
@@ -26,17 +26,28 @@ commits the sign-off command now fails `lock` alone, because the
 specification's limits for `spmv_tile_rows8` gained the die-area goal after
 them.
 
-**Status.** Release 1.2 passes the sign-off command with its release bars
-at both levels, and its power grid keeps the static drop with any memory
-BIST group under test within the tile's 10.5 mV: 9.43 mV at six rows (run
-20) and 9.15 mV at eight rows (run 19), where release 1.1's grid reached
-12.29 mV. The flows of both runs ran from clean checkouts of `ebb84ea`.
-Their views and sign-off records were then committed, and `make signoff`
-with `SIGNOFF_FLAGS=--release` ran again in the same build folders, at
-`bb1e23a` (six rows) and `19c58f3` (eight rows). Both gave SIGNOFF PASS with
-30 checks, `rebuilt` and `record` included. All 16 own steps passed at six
-rows and 14 of 16 at eight rows, where the two view model steps fail (see
-Open). The run record is *Release 1.2, power grid for memory BIST*.
+**Status.** Release 1.2 is commit `56d2d10`. At six rows it is signed off
+from one clean run: run 25 built the level from a clean checkout of that
+commit with an empty build folder, by `make signoff` with
+`SIGNOFF_FLAGS=--release` and `NUM_CORES=8`, and gave SIGNOFF PASS with 30
+checks, `rebuilt` and `record` included, and 16 of 16 own steps. It rebuilt
+run 20's database and views byte for byte. At eight rows the clean run is
+still outstanding. Run 24, started beside run 25, was killed by the kernel
+for want of memory in its ECO stage, while run 25's sign-off ran its timing
+sessions. The eight-row figures below are therefore still run 19's (flow at
+`ebb84ea`, sign-off repeated at `19c58f3` in the same build folder), whose
+views agree with flat sign-off only once the model check counts each budget
+from sign-off's own register. The power grid keeps the static drop with any
+memory BIST group under test within the tile's 10.5 mV: 9.43 mV at six rows
+and 9.15 mV at eight rows, where release 1.1's grid reached 12.29 mV. The
+run records are *Release 1.2, power grid for memory BIST* (runs 19 and 20)
+and *Release 1.2 from one clean checkout* (runs 24 and 25).
+
+Release 1.3, the completed-job count (`JOBS_DONE`) as a functional ECO on
+release 1.2, is in progress. Its RTL and bench patches pass the bench on the
+patched copy at both levels, in CI as well, and each of its two new
+assertions is seen to fail on a bad copy. Its layout ECO has not yet been
+signed off at either level (Open).
 
 ![Final layout, eight rows](runs/spmv_tile_rows8_final.png)
 
@@ -47,10 +58,11 @@ and the four running-sum macros on the east. Run 20's is `runs/final.png`.
 
 ## Targets and results
 
-The figures are from runs 19 and 20 (release 1.2, flow at commit `ebb84ea`,
-sign-off at `bb1e23a` and `19c58f3`).
+The six-row figures are from run 25 (release 1.2, a clean checkout of
+`56d2d10`), equal to run 20's to the last digit. The eight-row figures are
+from run 19 (flow at `ebb84ea`, sign-off at `19c58f3`).
 
-| Target | Specification | `spmv_tile_rows8`, run 19 | `spmv_tile`, run 20 |
+| Target | Specification | `spmv_tile_rows8`, run 19 | `spmv_tile`, run 25 |
 |---|---|---|---|
 | Block interval, sustained workload | at most 16 cycles | 16.00 | 16.00 |
 | BIST from the ring, March C- on every macro | at most 20,000 cycles, at most 8 macros at once, every macro passes, each planted fault on its own bit | 5,237 cycles, 8 at once, 24 of 24 pass | 5,237 cycles, 7 at once, 19 of 19 pass |
@@ -64,7 +76,7 @@ sign-off at `bb1e23a` and `19c58f3`).
 | Static IR drop, each BIST group under test | the tile's 10.5 mV on each rail | 9.15 mV (group 1, VSS) | 9.43 mV (group 1, VSS) |
 | DRC, LVS | no violation | 0, pass | 0, pass |
 | Coverage and mutants | the bench's bars | 99.9% lines, 99.7% branches, 29 of 30 mutants | the same |
-| Sign-off in every mode | SIGNOFF PASS | SIGNOFF PASS spmv_tile_rows8: 30 passed; not applicable: frozen, antenna, levels, faults | SIGNOFF PASS, 30 checks, `rebuilt` and `record` included, with `--release` |
+| Sign-off in every mode | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `rebuilt` and `record` included, with `--release`; 14 of 16 own steps, the two view model steps failing at `19c58f3` (run 24 was to repeat it at `56d2d10`) | SIGNOFF PASS, 30 checks, `rebuilt` and `record` included, with `--release`; 16 of 16 own steps |
 
 Closed at both levels: the RTL and its bench (every run passes on the RTL and
 on the synthesized and final netlists, inputs driven after the clock edge,
@@ -77,24 +89,29 @@ modes at SS, TT and FF, power and IR drop at the workload and under each
 BIST group (design review D1), DRC, LVS, routing, the hand-off views with
 the checks that read them as chip integration would, and the clock skew
 that abutted tiles may take (*Integration of the spmv_tile*). At six rows
-every port's slack from the Liberty views also lies within 1 ps of flat
-sign-off, with hold at most 1 ps optimistic. At eight rows it does not (see
-Open).
+every port's slack from the Liberty views lies within 0.12 ps of flat
+sign-off in every mode and corner (run 25), and the check refuses a view
+that is more than 0.5 ps off.
 
 Open:
 
-- At eight rows, `make views-model-check` and `make views-model-check-bad`
-  fail. In `shift` and `capture` at FF every input reads 1.8 to 1.9 ps
-  better for hold in the views than at flat sign-off and every output
-  1.9 ps worse, and 40 inputs read 1.01 ps worse for setup at SS. The offset
-  is uniform and its cause was not traced (*Integration of the spmv_tile*,
-  Open items). The six-row views pass within 1 ps.
-- The release figures do not come from one uninterrupted `make signoff`
-  from a clean checkout of the final commit. Both flows ran clean at
-  `ebb84ea`. The ECO fix (eight rows), the view writer, the views and the
-  sign-off records were committed afterwards, and sign-off and the own steps
-  ran again in the same build folders, where the stamps kept every
-  unchanged stage.
+- Release 1.2 at eight rows has not yet had its clean run from `56d2d10`.
+  Run 24 was killed in its ECO stage when its detailed route (28 GB) and
+  run 25's sign-off timing sessions together ran out of the machine's
+  48 GB. Run 22 had reached the view model check of that run before an
+  earlier session ended, and its logs were lost with the machine. The model
+  check with sign-off's registers passed there (largest differences +0.001,
+  -0.111 and -0.112 ps), but no eight-row run of this commit has finished,
+  so at eight rows the views' agreement within 0.5 ps is not yet shown by a
+  run whose record stands.
+- Release 1.3 (the completed-job count): the layout ECO (`make eco`) and
+  its sign-off configurations have not passed at either level, `make
+  signoff` does not yet run them, and the eight-row ECO needs the frozen
+  eight-row database first.
+- The SDC files name one reference register for both corners, so read with
+  the hand-off netlist their hold budgets can differ from sign-off's by up
+  to 1.86 ps (eight rows, `shift` and `capture` at FF). A chip that times
+  the tile by its Liberty views is not affected.
 - The eight-row drop with release 1.1's grid is known only from the placed
   database (`runs/bist_drop`). The rebuild of release 1.1 at eight rows
   (run 21) was stopped to give run 19's ECO the route lock.
@@ -130,13 +147,14 @@ second into `build/spmv_tile_rows8/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the bench, mutants and coverage on the RTL at `ROWS` = 6, the bench at `ROWS` = 8, the flow through placement, the early sign-off of the placed database, and the project's own checks, each also on a bad input |
+| `make ci` | the test command: the bench, mutants and coverage on the RTL at `ROWS` = 6, the bench at `ROWS` = 8, the bench of both ECO configurations on the patched copy, the flow through placement, the early sign-off of the placed database, and the project's own checks, each also on a bad input |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow, one stage at a time, each saving its database, and a stage reruns only when its inputs' content changes. `route` ends with the ECO stage, which repairs the routed database only where a mode misses a limit |
 | `make signoff` | the whole flow to GDS, the hand-off views, the whole sign-off (`SIGNOFF_FLAGS=--release` for the release bars), the project's own checks, the view and timing-model checks, and the timing and drop reports |
 | `make clock-check`, `make handoff`, `make views-check`, `make views-model-check`, `make views-hold-budget RUN=N` | clock skew and insertion at both corners, the hand-off views, the views read as chip integration would, the views against flat sign-off, and the skew that abutted tiles may take |
 | `make timing-report`, `make ir-layers`, `make ir-bist` | worst paths of each mode and path class, the drop of each rail by layer, and the drop with each BIST group under test on the routed database with sign-off's power, held to 10.5 mV (`make ir-bist-bad` must see it fail on release 1.1's grid) |
 | `make cases` | the bench's stimulus and expected results from the reference model, for both levels |
+| `make eco-source`, `make eco-gray-bad`, `make eco-spacing-bad` | the sources of the completed-job count ECO, a copy with `eco/*.patch` applied in the level's build folder, and the bench on that copy with a binary count or a tighter job-end spacing, which must fail on its assertion |
 
 The documents are in `doc/`: the specification, the interface, the
 integration notes, the design review table and the release notes. Run
