@@ -594,8 +594,9 @@ before its specification was written. The specification (section
 sections *JOBS_DONE* and *Resets*) was then worked against the RTL of release
 1.2, the mode constraints and the ECO's sign-off configurations, cycle by
 cycle in ``clk`` (0.909 ns) and ``ring_clk`` (4.0 ns). E4 to E7 and the cases
-EC1 to EC9 come from that work. No patch of the ECO existed at review, so
-every bench run named below is still to be written.
+EC1 to EC9 come from that work. No patch of the ECO existed at review. The
+bench runs named below were written afterwards in the bench patch, and E8
+was found when that bench first ran on the patched copy.
 
 .. list-table::
    :header-rows: 1
@@ -627,7 +628,7 @@ every bench run named below is still to be written.
        reads at the third to sixth ``ring_clk`` edge after it (E5). A mixed
        sample needs skew, which no simulation shows, so the comparison rests
        on EC3 and on the equivalence of the ECO netlist with the changed RTL
-     - specified; bench run to be written
+     - bench run +test=jobs passes at both levels
    * - E2
      - An ECO configuration that includes only its level's limits loses the
        modes, macros, crossings and scan entries of the common part and, at
@@ -645,7 +646,7 @@ every bench run named below is still to be written.
        of the bench, seen to fail once on a binary count. Netlists have no
        assertion, and the reads of ``JOBS_DONE`` stand in there
      - configurations include both parts and repeat the allowance; the
-       assertion is to be written
+       assertion fails on a count register that steps in binary (``make eco-gray-bad``)
    * - E3
      - The plan counted the next job's weight beats into the spacing of two
        job ends, but a pending job takes its beats while the running job
@@ -658,7 +659,7 @@ every bench run named below is still to be written.
      - bench assertion at every job end that the last total's transfer
        comes at least ``ROWS + 35`` cycles after the previous job's, and a
        run of one-block jobs back to back (E6)
-     - specified; bench run to be written
+     - bench assertion and +test=jobs pass at both levels; fails at ROWS + 36 (``make eco-spacing-bad``)
    * - E4
      - The specification named the fill that the ECO removes as an exception
        of the frozen placement comparison. That comparison, and the cell
@@ -686,7 +687,7 @@ every bench run named below is still to be written.
        comparison, so reads at the third and fourth edge after a job end and
        after a minimum core reset tell them apart.
      - bench run with reads placed at those edges
-     - specification amended; bench run to be written
+     - reads at edges 3, 4 and 5 after job ends and 3 and 4 after clears, in +test=jobs at both levels
    * - E6
      - The spacing assertion passes on any run whose jobs end far apart, such
        as the workload run with 144 cycles between its two jobs. A run that
@@ -699,7 +700,7 @@ every bench run named below is still to be written.
        to ``ROWS + 36``. The Gray assertion fails once on a count that steps
        in binary.
      - run of one-block jobs back to back, at both levels
-     - specification amended; bench run to be written
+     - bound reached exactly at 179 job ends at both levels; fails at ROWS + 36
    * - E7
      - The ECO sign-off configurations follow the plan, not the
        specification. Their crossing names the count ``*u_job_counter.*``,
@@ -716,7 +717,7 @@ every bench run named below is still to be written.
        these goals, the register names of the changed RTL and the
        specification's figures.
      - crossings, frozen and goals checks of both ECO configurations
-     - goals specified; configurations to follow
+     - configurations take the goals and names; their frozen, goals and crossings checks have not yet run on a routed ECO
    * - E8
      - The first RTL of the change returned the held count to the read mux as
        it stands, in Gray code, while the interface defines ``JOBS_DONE`` as
