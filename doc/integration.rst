@@ -440,6 +440,19 @@ least one idle cycle between packets. Since each tile keeps its ring paths
 within 2 ns on either side, the wire between two neighbours may take the rest
 of the 4 ns cycle, less the ``ring_clk`` skew between them.
 
+Completed-job count (release 1.3)
+---------------------------------
+
+Release 1.3 adds the read-only ring register ``JOBS_DONE`` at 0x0B, the
+number of jobs ended since the last core reset, modulo 256, as an ECO on
+release 1.2's routed databases. Nothing changes at the pins: the ports, their
+positions and layers, the outline, the supply pins, the SDC files and the
+port budgets are release 1.2's, and the ECO's sign-off holds them to the
+frozen database. A release 1.2 tile reads zero at 0x0B, so firmware can tell
+the two apart. When a read counts a job that has just ended is stated in
+*Interface of the spmv_tile*, section *JOBS_DONE*. The ECO builds are not yet
+signed off, and release 1.3 has no views yet.
+
 Memory BIST
 -----------
 
