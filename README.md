@@ -45,9 +45,11 @@ and *Release 1.2 from one clean checkout* (runs 24 and 25).
 
 Release 1.3, the completed-job count (`JOBS_DONE`) as a functional ECO on
 release 1.2, is in progress. Its RTL and bench patches pass the bench on the
-patched copy at both levels, in CI as well, and each of its two new
-assertions is seen to fail on a bad copy. Its layout ECO has not yet been
-signed off at either level (Open).
+patched copy at both levels, in CI as well, with every mutant caught (30 of
+30 and 20 of 20 control at both levels, coverage 99.9% of lines and 99.7% of
+branches, from sign-off's coverage and mutants on the copy at `1b5c897`),
+and each of its two new assertions is seen to fail on a bad copy.
+Its layout ECO has not yet been signed off at either level (Open).
 
 ![Final layout, eight rows](runs/spmv_tile_rows8_final.png)
 
