@@ -5,8 +5,8 @@ Run 26 is the first run of ``make eco`` (``flow/scripts/functional_eco.tcl``)
 on a frozen routed database: run 25's six-row ``6_final.odb``, copied with
 its flow folder into a build folder of its own, where ``make flow-stamps``
 found every stage current. It ran with ``NUM_CORES=4`` from the ECO patches
-of ``1b5c897`` and was still routing when the session ended, so it left no
-ECO database. It is a development run, not a release run.
+of ``1b5c897`` and ended with the session right after its detailed route reached no
+violation, so it left no ECO database. It is a development run, not a release run.
 
 The script mapped the patch from the copy's synthesis, placed it beside the
 frozen cells with all of them locked, hung the 40 new flops on existing clock
@@ -25,11 +25,9 @@ stand within the goals of 340 and 400, and no frozen cell moved. The new
 cells lie in one cluster between the sequencer and the ring bridge.
 
 Detailed routing of the 242 nets, with the fill removed, took 35 minutes for
-its first iteration at four threads and ended it with 721 violations, and
-the second iteration still had 600 when the run was stopped. The eight-row
-level's own ECO stage routed 39 nets clean in run 19. Where the violations
-lie was not read, since the router writes its report only at the end, so
-whether the cluster's pin access or the removed fill causes them is open.
+its first iteration at four threads and ended it with 721 violations. The
+second iteration brought them to 0 after about 45 minutes more, at which
+point the session ended, so the ECO's checks after routing never ran.
 
 Not run: the ECO's mode checks after routing, GDS, SPEF, views, the ECO
 configuration's sign-off (``frozen``, ``goals``, ``crossings`` among its

@@ -35,7 +35,7 @@ Run                        Commit  Stage        WNS (ps) TNS (ps)  Hold     Over
 23 release 1.2 clean, 6    56d2d10 own steps    +50.5    0         +7.7     0         0 (deck)    logs lost
 24 release 1.2 clean, 8    56d2d10 ECO stage    .        .         .        0         killed      .
 25 release 1.2 clean, 6    56d2d10 own steps    +50.5    0         +7.7     0         0 (deck)    27,970 die (56.1%)
-26 ECO, 6 rows, on run 25  1b5c897 ECO route    .        .         .        .         600 router  .
+26 ECO, 6 rows, on run 25  1b5c897 ECO route    .        .         .        .         0 (router)  .
 ========================== ======= ============ ======== ========= ======== ========= =========== =====================
 
 Overflow is the share of overflowed tiles in global placement's congestion
