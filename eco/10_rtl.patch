@@ -279,3 +279,16 @@ diff -ruN a/rtl/spmv_tile.sv b/rtl/spmv_tile.sv
      .weight_ce(weight_ce),
      .weight_we(weight_we),
      .weight_addr(weight_addr),
+diff -ruN a/rtl/vector_scratchpad.sv b/rtl/vector_scratchpad.sv
+--- a/rtl/vector_scratchpad.sv
++++ b/rtl/vector_scratchpad.sv
+@@ -394,6 +394,9 @@
+       if (!framer_on_pending) begin
+         framer_active <= pending_vector_beats != 20'd0;
+       end
++      else begin
++        framer_active <= framer_active_next;
++      end
+     end
+     else if (!framer_on_pending && !framer_active_next && pending_valid) begin
+       framer_on_pending <= 1'b1;

@@ -65,7 +65,7 @@ ECO_PATCH_NETLIST = $(ECO_PATCH)/results/asap7/spmv_tile/base/1_2_yosys.v
 ECO_PATCH_RTL     = $(addprefix $(ECO_SOURCE)/rtl/,synchronizer.sv job_counter.sv job_count_sync.sv) \
   $(FLOW_HOOKS)/$(ECO_PATCH_TOP).sv
 
-.PHONY: eco-patch eco eco-gray-bad eco-spacing-bad
+.PHONY: eco-patch eco eco-gray-bad eco-spacing-bad eco-framer-bad
 
 eco-patch: $(ECO_PATCH_NETLIST)
 
@@ -148,6 +148,13 @@ ECO_SPACING_BAD = $(ECO_BUILD)/spacing_bad
 
 eco-spacing-bad: $(ECO_BUILD)/source.done
 	$(call ECO_BENCH_BAD,$(ECO_SPACING_BAD),eco_spacing_bad.patch,Assertion failed.*job ends [0-9]* clk cycles apart. fewer than ROWS + 36)
+
+# a framer that keeps a queued job active when its last beat is framed in the cycle that it moves to the
+# running slot must hang that job, which the bench reports when DONE does not follow its last total
+ECO_FRAMER_BAD = $(ECO_BUILD)/framer_bad
+
+eco-framer-bad: $(ECO_BUILD)/source.done
+	$(call ECO_BENCH_BAD,$(ECO_FRAMER_BAD),eco_no_framer_mend.patch,BENCH FAIL.*the second job never ended)
 
 # an including Makefile keeps its own default target
 .DEFAULT_GOAL := $(ECO_GOAL)
