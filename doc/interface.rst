@@ -146,8 +146,9 @@ Packet                         Outcome
 hop count not zero             forwarded with the hop count decremented
 hop count zero, ``WRITE`` set  the register is written, nothing is forwarded
 hop count zero, read           forwarded with the incoming command byte and
-                               bit 7 set, hop count zero and the register's
-                               value in the data bytes
+                               bit 7 set, hop count zero, its address byte
+                               unchanged and the register's value in the
+                               data bytes
 ============================== ==============================================
 
 A node forwards a packet as five consecutive valid bytes followed by an idle
@@ -157,10 +158,10 @@ one idle cycle between them are all forwarded. A write takes effect, and a
 read takes its value, in the second ``ring_clk`` cycle after the one that
 carried the packet's last byte.
 
-After ``ring_rst_n`` rises, a packet whose first byte arrives in the first or
-second ``ring_clk`` cycle is dropped, one whose first byte arrives in the
-third may be parsed or dropped, and one whose first byte arrives in the
-fourth cycle or later is parsed.
+After ``ring_rst_n`` rises, counting the cycle in which it rises as the first,
+a packet whose first byte arrives in the first or second ``ring_clk`` cycle is
+dropped, one whose first byte arrives in the third may be parsed or dropped,
+and one whose first byte arrives in the fourth cycle or later is parsed.
 
 Registers
 ~~~~~~~~~
@@ -219,6 +220,28 @@ Bits 8 to 10 are kept in the core: a core reset and ``CLEAR`` clear them.
 Bits 11 to 13 are kept in the ring node: a ring reset and ``CLEAR`` clear
 them. An error raised in the same cycle as a ``CLEAR`` stays set. ``BUSY``
 and ``DONE`` are never read set together.
+
+A change made in the core reaches ``STATUS`` through a status flop on ``clk``
+and a two-flop synchronizer on ``ring_clk``. Below, edge n is the n-th rising
+edge of ``ring_clk`` after the ``clk`` edge at which the core makes the
+change. The status flop passes the change on one ``clk`` cycle later and the
+crossing adds at most 0.909 ns, so edge 1 or 2 samples it.
+
+=============================================== ========== ==========
+Change                                          Earliest   Latest
+=============================================== ========== ==========
+``BUSY``, ``DONE``, ``PENDING`` and bits 8 to   edge 2     edge 3
+10 set or cleared by the core, ``BIST_BUSY``
+rising, ``BIST_DONE`` falling
+``CORE_RESET``, counting from the fall or the   edge 2     edge 3
+rise of ``rst_n``
+``BIST_DONE`` and ``BIST_FAIL`` rising and      edge 3     edge 4
+``BIST_BUSY`` falling at the end of a BIST run
+``BIST_FAIL`` falling                           edge 3     edge 4
+=============================================== ========== ==========
+
+The end of a BIST run, and the clearing of the results that ``BIST_FAIL``
+shows, pass one more ``ring_clk`` flop.
 
 JOBS_DONE
 ~~~~~~~~~
@@ -322,11 +345,25 @@ after the reset.
 Requests
 --------
 
-A write to ``CONTROL`` makes a request, which crosses to ``clk`` and is
-reported busy until the core has answered it and that answer has reached the
-ring domain, about five to six ``ring_clk`` cycles after the write takes
-effect. While a request is in flight, ``STATUS.BUSY`` is high and ``DONE``
+A write to ``CONTROL`` makes a request, which crosses to ``clk`` and is in
+flight until the core has answered it and that answer has reached the ring
+domain. While a request is in flight, ``STATUS.BUSY`` is high and ``DONE``
 reads zero. A status read after the request has completed shows its outcome.
+
+At the rated clocks a request is in flight from the cycle after the write
+takes effect to the end of the fifth ``ring_clk`` cycle after it, or of the
+sixth. The core takes the request up to one ``clk`` period after it arrives
+and returns its answer three periods later. The answer therefore reaches the
+ring's synchronizer by the first ``ring_clk`` edge after the write, and the
+request ends with the fifth cycle, only if the two crossings take less than
+4.0 - 4 x 0.909 = 0.36 ns together, and each may take 0.909 ns. With
+``test_mode`` high both domains run on ``clk``, and a request is in flight to
+the end of the ninth cycle. A packet that follows the write's packet after
+one idle cycle is judged in the sixth cycle after the write, so a write to
+``CONTROL`` or a job register in it is refused and sets ``ERR_WRITE_BUSY``
+whenever the request lasts six cycles, and always with ``test_mode`` high.
+Two idle cycles between the packets avoid this at the rated clocks, and five
+with ``test_mode`` high.
 
 ============== ===============================================================
 Request        Outcome
@@ -382,7 +419,15 @@ Errors never hang the tile:
   groups (its products are zero), all of the job's weight beats are still
   taken, and every total is sent.
 * If the vector stream forms all of the job's blocks before its last beat, the
-  remaining beats are accepted and dropped, and ``ERR_FRAMING`` is set.
+  remaining beats are accepted and dropped, and ``ERR_FRAMING`` is set. The
+  job then ends at most ``481 - ROWS`` ``clk`` cycles (475 at six rows, 473 at
+  eight) after the later of the transfers of its last vector beat and of its
+  last total, whatever ``VECTOR_BEATS``. The two vector banks and the port's
+  queue hold at most 514 beats, and the reader drops one a cycle. It is held
+  back only while the column FIFOs hold the groups of the last two blocks,
+  and resumes when the first of them starts, at least ``37 + ROWS`` cycles
+  before the last total can be transferred. The job ends four cycles after
+  its last beat is read.
 * A job with ``VECTOR_BEATS`` zero sets ``ERR_FRAMING``, runs every block with
   empty groups and sends totals of zero, and takes all of its weight beats.
 
@@ -396,9 +441,9 @@ cycles. Each domain can be reset while the other runs.
 
 Core reset
    Empties the banks, FIFOs, array and accumulator, drops the running and the
-   pending job and any BIST run, clears ``DONE``, the BIST results, error
-   bits 8 to 10 and, in release 1.3, ``JOBS_DONE``, and holds ``wt_ready``,
-   ``vec_ready`` and ``sum_valid`` low.
+   pending job and any BIST run, clears ``DONE``, ``BIST_DONE``, the BIST
+   results, error bits 8 to 10 and, in release 1.3, ``JOBS_DONE``, and holds
+   ``wt_ready``, ``vec_ready`` and ``sum_valid`` low.
    The ring node keeps forwarding packets, and ``STATUS`` reads
    ``CORE_RESET``. A ``START`` or ``BIST_START`` made while the core is in
    reset is refused and flagged.
@@ -427,7 +472,8 @@ four vector and the running-sum macros. While it runs, ``wt_ready`` and
 core reset, while ``DONE`` and the error bits keep their values. The result of
 each macro is held until the next ``BIST_START`` or core reset. The
 ``BIST_RESULT`` registers and ``BIST_FAIL`` read zero while ``BIST_DONE`` is
-low.
+low, except in the ``ring_clk`` cycle in which it falls, which still shows the
+last results.
 
 ============ ==========================================================
 Macro        Content
