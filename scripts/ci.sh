@@ -27,14 +27,19 @@ step function signoff run signoff/spmv_tile.toml --only lock,design,bench,mutant
 # the bench of the eight-row level
 step function_rows8 signoff run signoff/spmv_tile_rows8.toml --only lock,design,bench --out build/signoff/function_rows8 -j 8
 
-# the bench of both ECO configurations, on copies of the sources with eco/*.patch applied
+# the bench of both ECO configurations, on copies of the sources with eco/*.patch applied,
+# and on each copy without the framer mend, where it must fail
 step eco_source make eco-source
 step function_eco signoff run signoff/spmv_tile_eco.toml --only lock,design,bench --out build/signoff/function_eco -j 8
+step eco_framer_bad make eco-framer-bad
 step eco_source_rows8 make eco-source LEVEL=spmv_tile_rows8
 step function_eco_rows8 signoff run signoff/spmv_tile_rows8_eco.toml --only lock,design,bench --out build/signoff/function_eco_rows8 -j 8
+step eco_framer_bad_rows8 make eco-framer-bad LEVEL=spmv_tile_rows8
 
-# flow through placement, which stops on an unconstrained endpoint, an unmatched
-# constraint, an illegal macro or an unconnected supply
+# flow through placement at both levels at once, which stops on an unconstrained
+# endpoint, an unmatched constraint, an illegal macro or an unconnected supply
+make place LEVEL=spmv_tile_rows8 NUM_CORES=4 > build/ci/place_rows8.flow.log 2>&1 &
+place_rows8=$!
 step place make place NUM_CORES=4
 
 # constraints and taps of the placed database in every mode
@@ -50,6 +55,19 @@ step scan make scan-check
 step scan_bad make scan-check-bad
 step xprop make xprop
 step xprop_bad make xprop-bad
+
+# the eight-row placement, then its early run, floorplan and scan checks
+placed() {
+  wait "$1"
+  local status=$?
+  cat "$2"
+  return "$status"
+}
+step place_rows8 placed "$place_rows8" build/ci/place_rows8.flow.log
+step early_rows8 signoff run signoff/spmv_tile_rows8.toml \
+  --early build/spmv_tile_rows8/flow/results/asap7/spmv_tile/base/3_place.odb --out build/spmv_tile_rows8/signoff/early -j 8
+step floorplan_rows8 make flow-check LEVEL=spmv_tile_rows8 NUM_CORES=4
+step scan_rows8 make scan-check LEVEL=spmv_tile_rows8
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -149,7 +149,7 @@ second into `build/spmv_tile_rows8/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the bench, mutants and coverage on the RTL at `ROWS` = 6, the bench at `ROWS` = 8, the bench of both ECO configurations on the patched copy, the flow through placement, the early sign-off of the placed database, and the project's own checks, each also on a bad input |
+| `make ci` | the test command: the bench, mutants and coverage on the RTL at `ROWS` = 6, the bench at `ROWS` = 8, the bench of both ECO configurations on the patched copy, the flow through placement at both levels, the early sign-off and the floorplan and scan checks of each placed database, and at `ROWS` = 6 the four-state reset check and each of the project's own checks on a bad input |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow, one stage at a time, each saving its database, and a stage reruns only when its inputs' content changes. `route` ends with the ECO stage, which repairs the routed database only where a mode misses a limit |
 | `make signoff` | the whole flow to GDS, the hand-off views, the whole sign-off (`SIGNOFF_FLAGS=--release` for the release bars), the project's own checks, the view and timing-model checks, and the timing and drop reports |
