@@ -596,7 +596,8 @@ sections *JOBS_DONE* and *Resets*) was then worked against the RTL of release
 cycle in ``clk`` (0.909 ns) and ``ring_clk`` (4.0 ns). E4 to E7 and the cases
 EC1 to EC9 come from that work. No patch of the ECO existed at review. The
 bench runs named below were written afterwards in the bench patch, and E8
-was found when that bench first ran on the patched copy.
+was found when that bench first ran on the patched copy. E9 is a fault of
+release 1.2's framer that release 1.3 mends.
 
 .. list-table::
    :header-rows: 1
@@ -730,6 +731,41 @@ was found when that bench first ran on the patched copy.
      - bench of both ECO configurations, every ``JOBS_DONE`` read against the
        model's count
      - fixed in the RTL patch; bench passes at both levels
+   * - E9
+     - A pending job whose last vector beat is framed in the cycle in which
+       it is promoted never ends. Job B (one pass, one output, one block)
+       holds its total at the east port with ``sum_ready`` low, and job C
+       (one pass, two outputs, two blocks, ``VECTOR_BEATS`` 16) is accepted
+       as pending and takes its 8 weight beats and then its 16 vector beats
+       at full rate. ``sum_ready`` rises so that B's total is transferred at
+       the 17th ``clk`` edge after the edge that takes C's last beat, B ends
+       two edges later, and C is promoted in the cycle in which its last
+       beat is framed. The framer register's branch for ``promote`` clears
+       ``framer_on_pending`` and keeps ``framer_active``, so
+       ``stream_done_running`` never rises. C sends both totals but never
+       ends: ``STATUS`` reads 0x0001, ``JOBS_DONE`` stays one short and
+       every later ``START`` is refused until a core reset. A job of 258 to
+       260 beats that ends with ``ERR_FRAMING``, with a two-beat job of two
+       blocks behind it, meets the same cycle. The fault is in release 1.2.
+     - serious
+     - In that branch, with ``framer_on_pending`` set, ``framer_active``
+       takes ``framer_active_next``. The layout ECO gates the D input of
+       ``framer_active`` low in a cycle with ``pending_valid``,
+       ``framer_on_pending``, ``read_valid[2]`` and ``read_last[2]`` high and
+       ``running_valid`` low (three cells). Every other register that a
+       ``promote`` branch of ``block_sequencer``, ``weight_loader`` or
+       ``vector_scratchpad`` updates keeps its next value: in a promote cycle
+       the running slot is empty, so no block starts, no job ends and no
+       ``START`` is accepted, and a unit that has not yet moved on to the
+       pending job has no beat, block or weight in flight.
+     - the bench's pending-job spacing test, which places the pending job's
+       last vector beat at each spacing around the running job's end at both
+       levels and must fail on a copy without the mend
+       (``make eco-framer-bad``); equivalence of the ECO netlist with the
+       patched RTL
+     - mended in the RTL patch and the layout ECO; the test passes on the
+       patched copy at both levels and fails at a spacing of 17 edges on the
+       copy without the mend
 
 .. list-table::
    :header-rows: 1
@@ -783,7 +819,8 @@ was found when that bench first ran on the patched copy.
      - The ring-side registers of the count take no reset, and ``ring_clk``
        runs through the reset, so they keep following the count. A packet
        whose first byte arrives in the first or second ``ring_clk`` cycle
-       after ``ring_rst_n`` rises is dropped, so no read is answered there.
+       after ``ring_rst_n`` rises, counting the cycle in which it rises as
+       the first, is dropped, so no read is answered there.
        The first read parsed returns the held count, which the reset did not
        touch.
    * - EC5

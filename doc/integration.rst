@@ -421,8 +421,9 @@ keeps working. A beat that a neighbour transfers in the two cycles before the
 handshake outputs fall is dropped with its job. A ring reset clears the tile's ring registers and
 drops the packets passing through it, while the jobs already accepted run to
 their end. A ring packet that starts in the first two ``ring_clk`` cycles
-after ``ring_rst_n`` rises is dropped, one that starts in the third may be
-dropped, and one that starts in the fourth or later is parsed.
+after ``ring_rst_n`` rises, counting the cycle in which it rises as the first,
+is dropped, one that starts in the third may be dropped, and one that starts
+in the fourth or later is parsed.
 
 Ring chaining
 -------------
@@ -505,16 +506,17 @@ Power
 and 12.0 um apart for each net, ``VSS`` from x = 4.16 um and ``VDD`` from
 x = 10.16 um (16 and 15 straps), each from y = 2.15 to 145.0 um. The chip grid
 connects to them from above, and no chip wire may cross the tile on M8 or M9.
-The static drop budget is 3% of the supply per rail (21 mV at 0.70 V), and
-the tile's drop and the chip grid's add. The tile holds its own drop within
-1.5% (10.5 mV), measured from its M9 pins at the functional workload with
-2.5 mW for each of its 19 macros; it read 1.29% (9.0 mV) at 88.3 mW in run
-13. The chip's grid from the bumps to the tile's M9 pins must hold its own
-drop within the other 1.5% at about 126 mA a rail for each tile. Feeding each
-rail from bumps no farther apart than the tile's M9 strap pitch, or from
-straps under the pads, serves for that. The tile's M8 straps stand at 6.0 um
-pitch beneath the M9 pins, and the chip places no wire on M8 or M9 over the
-tile.
+The static drop budget is 3% of the supply per rail at SS (18.9 mV at
+0.63 V), and the tile's drop and the chip grid's add. The tile holds its own
+drop within 10.5 mV, measured from its M9 pins with 2.5 mW for each of its
+19 macros, at the functional workload and with each memory BIST group under
+test. The chip's grid from the bumps to the tile's M9 pins must hold its own
+drop within the other 8.4 mV (1.33%) at SS. A tile draws up to 161 mA a rail
+there, with a weight bank under BIST, so that is 0.052 ohm from the bumps to
+one tile's pins on each rail. Feeding each rail from bumps no farther apart
+than the tile's M9 strap pitch, or from straps under the pads, serves for
+that. The tile's M8 straps stand at 6.0 um pitch beneath the M9 pins, and the
+chip places no wire on M8 or M9 over the tile.
 
 Reserved M7 tracks
 ------------------

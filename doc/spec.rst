@@ -243,7 +243,8 @@ also wrong.
 ``VECTOR_BEATS`` confines a framing error to its job, but does not stop it
 from shifting the blocks within the job. A lane that loses an eog merges two
 of its groups, and each later block of that job is then formed one group late
-in that lane, with wrong totals. The job still ends. Its missing blocks run
+in every lane, with wrong totals, since the other lanes' groups of the next
+block are taken as padding. The job still ends. Its missing blocks run
 with empty groups, but only after the stream's last beat has been framed. All
 of its weight beats are taken, every total is sent and ``ERR_FRAMING`` is set.
 The next job starts clean. A job with ``VECTOR_BEATS`` zero sets
@@ -419,7 +420,8 @@ reset makes the other side see a ring reset before the toggle changes.
 Core reset alone
    Empties the weight and vector banks, the FIFOs, the array, the accumulator
    and the output FIFO, drops the running and the pending job and any BIST
-   run, and clears ``DONE``, the BIST results and error bits 8 to 10.
+   run, and clears ``DONE``, ``BIST_DONE``, the BIST results and error bits 8
+   to 10.
    ``wt_ready``, ``vec_ready`` and ``sum_valid`` go low. Their flops take
    the synchronised reset directly, and the rest of the core takes it one
    cycle later through one more flop, so no beat is transferred in a cycle in
@@ -439,10 +441,10 @@ Ring reset alone
    running and the pending job from its copies, and a BIST run goes on. The
    BIST results are captured again in the ring domain after the reset. The
    node parses again from the first packet that starts after an idle cycle
-   seen out of reset. A packet that starts in the first or second
-   ``ring_clk`` cycle after ``ring_rst_n`` rises is dropped, one that starts
-   in the fourth or later is parsed, and one that starts in the third may be
-   either, depending on the synchronizer.
+   seen out of reset. Counting the cycle in which ``ring_rst_n`` rises as the
+   first, a packet that starts in the first or second ``ring_clk`` cycle is
+   dropped, one that starts in the fourth or later is parsed, and one that
+   starts in the third may be either, depending on the synchronizer.
 
 Ring node
 ---------
@@ -482,8 +484,9 @@ The answer is sampled at the end of the guard, and a refused ``START`` or
 ``BIST_START`` then sets ``ERR_START_REFUSED`` or ``ERR_BIST_REFUSED``. The
 guard also covers the status synchronizers, which may resolve one cycle after
 the echo, so a status read after the request cannot show the state from
-before it. A request is in flight for about five to six ring cycles. After a
-ring reset a stale echo keeps the window open until it has settled.
+before it. *Interface of the spmv_tile*, section *Requests*, gives how long a
+request is in flight. After a ring reset a stale echo keeps the window open
+until it has settled.
 
 A ``CLEAR`` clears bits 11 to 13 in the ring domain when it is written. It is
 sent to the core only while the core is out of reset, and the core clears
@@ -492,8 +495,14 @@ flagged.
 
 While either domain is in reset, ``ring_bridge``'s edge register and echo
 follow the synchronised request toggle and the stored answer is a refusal. A
-reset therefore never creates or loses a request, and a request in flight
-across a core reset completes as refused.
+reset therefore never creates or loses a request. A request in flight across
+a core reset completes as refused, unless ``rst_n`` falls in the last 14.4 ns
+of the window (three ``ring_clk`` cycles and 2.4 ns): then it may complete as
+accepted, and the reset drops the job or BIST run that it started. The ring
+samples the answer that its synchronizer took two cycles before the window
+closes, and the refusal reaches that synchronizer up to 7 x 0.909 = 6.4 ns
+after ``rst_n`` falls (the crossing of ``rst_n``, five ``clk`` edges to the
+cleared answer, and its crossing).
 
 ================================ =========== ==================================================
 Signal                           Direction   Scheme
@@ -907,7 +916,7 @@ Layer  Direction     Width     Spacing   Pitch     Offset
 M1, M2 horizontal    0.018 um  0.252 um  0.54 um   0
 M5     vertical      0.12 um   0.072 um  5.4 um    1.068 um
 M6     horizontal    0.288 um  0.096 um  5.4 um    0.513 um
-M7     vertical      0.032 um  0.032 um  5.376 um  2.144 um
+M7     vertical      0.032 um  0.032 um  2.688 um  2.144 um
 M8     horizontal    1.6 um    1.4 um    6.0 um    2.0 um
 M9     vertical      1.6 um    4.4 um    12.0 um   2.0 um
 ====== ============= ========= ========= ========= ========
@@ -916,32 +925,50 @@ The M5 straps keep clear of the macros' pin columns, because a pin at a
 macro's edge is reached only through the M5 track above it. Their offset is
 the first one on the M5 track pitch, from 0.300 um on, that leaves every pin
 column outside a strap pair with two tracks to spare on either side. An M7
-pair takes the two free tracks between reserved ones, one pair every 84
+pair takes the two free tracks between reserved ones, one pair every 42
 tracks, at the minimum width, because the next legal width, 0.16 um, would
 span a reserved track.
 
-The static drop must stay within 3% per rail at the typical corner, 21 mV of
-0.70 V, measured at the functional workload with 2.5 mW added for each macro.
-The drops of the tile and of the chip grid above it add, so the 3% is split.
-The tile's share is 1.5% (10.5 mV), measured from its M9 pins, and the chip's
-grid from the bumps to those pins has the other 1.5%. Both levels are held to
-that share. At 88 mW (run 13) the tile draws 126 mA a rail. The 19 macros of
-``ROWS`` = 6 alone count 19 x 2.5 = 47.5 mW, 68 mA a rail, 3.6 mA each, and
-the 24 macros of ``ROWS`` = 8 count 60 mW, 86 mA a rail.
+The macros' M4 bars are joined to the core grid's M5 straps above them. Each
+running-sum macro, 8.36 um wide, has a macro grid of its own that draws the
+core's M5 pairs over it again and adds a second pair halfway between two of
+them, on the side away from its pin column. The core's M6 straps cross the
+macro and reach that pair, which halves the length of M4 bar between two
+pairs to 2.7 um.
+
+The static drop must stay within 3% per rail at SS, 18.9 mV of 0.63 V, with
+2.5 mW added for each macro. The drops of the tile and of the chip grid above
+it add, so the 18.9 mV is split. The tile's share is 10.5 mV (1.67%),
+measured from its M9 pins at the functional workload and with each memory
+BIST group under test. The chip's grid from the bumps to those pins has the
+other 8.4 mV (1.33%). Both levels are held to that share.
+
+The tile takes the larger part because its grid is fixed: both levels are
+built on it, and an ECO keeps it. Its worst case is a weight bank under BIST,
+which needs about 10.5 mV at SS, since the same macro power draws a ninth
+more current at 0.63 V than at 0.70 V. The chip's grid is laid out after the
+tile, and its drop falls with the square of its bump pitch, so it takes the
+rest. At SS the tile at ``ROWS`` = 6 draws 83.8 mW at the workload (133 mA a
+rail) and 101.3 mW with a weight bank under BIST (161 mA a rail). The chip's
+8.4 mV at that current allows 0.052 ohm from the bumps to one tile's pins
+on each rail. The 19 macros of ``ROWS`` = 6 alone count 19 x 2.5 = 47.5 mW and
+the 24 macros of ``ROWS`` = 8 count 60 mW.
 
 The M8 straps stand at half the M9 pitch. With M8 at the M9 pitch of 12.0 um,
-sign-off read 1.97% (run 11), more than the tile's share. ``make ir-layers``
-splits each rail's drop along the path from its worst pin to the M9 pins by
-layer and cut, and on run 11's database it put 6.4 of VDD's 11.4 mV and 6.1
-of VSS's 13.8 mV in the minimum-width M7 straps between an M8 strap and the
-M6 straps below it, because the M8 straps were 12 um apart. Halving the M8
-pitch takes no signal track, since M8 carries power only. Sign-off then read
-1.29% (9.0 mV on ``VDD``, 8.8 mV on ``VSS``) at 88.3 mW in run 13.
+sign-off read 1.97% at the typical corner (run 11), more than the tile's
+share. ``make ir-layers`` splits each rail's drop along the path from its
+worst pin to the M9 pins by layer and cut, and on run 11's database it put
+6.4 of VDD's 11.4 mV and 6.1 of VSS's 13.8 mV in the minimum-width M7 straps
+between an M8 strap and the M6 straps below it, because the M8 straps were
+12 um apart. Halving the M8 pitch takes no signal track, since M8 carries
+power only. Sign-off then read 1.29% at the typical corner (9.0 mV of 0.70 V
+on ``VDD``, 8.8 mV on ``VSS``) at 88.3 mW in run 13.
 
 The macros' power at sign-off, 61.5 mW in run 13, is the 47.5 mW counted for
 them plus their own Liberty power at the workload's accesses (11.6 mW, most
 of it in the four vector macros) and their leakage (2.5 mW). The abstract
-views give that power at the typical corner only, so it is an estimate.
+views give that power at the typical corner only, and sign-off takes it
+unchanged at SS, so it is an estimate.
 
 Reserved M7 tracks
 ~~~~~~~~~~~~~~~~~~
@@ -1015,10 +1042,11 @@ Completed-job count (release 1.3)
 
 Release 1.3 adds the read-only ring register ``JOBS_DONE`` at 0x0B, which
 counts the jobs that have ended since the last core reset. *Interface of the
-spmv_tile*, section *JOBS_DONE*, gives its behaviour and read timing. Ports,
-the other registers and the timing of their responses, BIST, scan and resets
-stay those of release 1.2. The change is made at both levels as an ECO on
-release 1.2's routed database, whose RTL, scripts and layout stay frozen. The
+spmv_tile*, section *JOBS_DONE*, gives its behaviour and read timing. It also
+mends the framer register of ``vector_scratchpad`` (*Framer mend* below).
+Ports, the other registers and the timing of their responses, BIST, scan and
+resets stay those of release 1.2. The change is made at both levels as an ECO
+on release 1.2's routed database, whose RTL, scripts and layout stay frozen. The
 changed RTL and bench are kept as patches in ``eco/``, which ``make`` applies
 to a copy under the build folder. The new cells are placed in free sites near
 their loads with every existing cell in place, only the new and changed nets
@@ -1110,6 +1138,23 @@ register's input logic, the changed nets are the D inputs of
 ``out_data[3][7:0]`` instead. The path from the address register through the
 decode and the mux to the reply register has the whole 4.0 ns period.
 
+Framer mend
+~~~~~~~~~~~
+
+In a promote cycle the framer register clears ``framer_on_pending``. When the
+framer has already moved on to the pending job, it also loads
+``framer_active`` from ``framer_active_next``, so that a last beat of the
+pending job framed in that cycle ends its stream. Release 1.2 kept
+``framer_active`` there, and such a job never ended. The layout carries the
+change at the register's D input, which is gated low in a cycle with
+``pending_valid``, ``framer_on_pending``, ``read_valid[2]`` and
+``read_last[2]`` high and ``running_valid`` low. A flush already clears the
+old input, and in every other cycle the old input stands. The gate takes the
+registers' inverted outputs and is an inverter, an OR4 and an OA21, whose
+output drives the D input of ``framer_active``. No other branch for
+``promote`` in the sequencer, the loader or the scratchpad drops a next value
+(design review, E9).
+
 Scan chains
 ~~~~~~~~~~~
 
@@ -1158,7 +1203,9 @@ decode of 0x0B and read-data OR         12     four for the decode, eight AO21
 hold buffers                            25     18 for scan inputs, 7 for stage to stage
 buffers on the count's wires            8      one a bit from the sequencer to
                                                ``ring_bridge``, at most
-total (``cells_added``)                 177
+framer mend                             3      inverter, OR4 and OA21 at the D input of
+                                               ``framer_active``
+total (``cells_added``)                 180
 ======================================= ====== ===========================================
 
 No existing cell moves (``cells_moved`` zero), and fill cells removed to make
@@ -1177,17 +1224,23 @@ clock leaves                            4      one of ``clk`` for the count, abo
                                                of the ring tree for the ring-side flops
 ``scan_en`` branches                    3      scan enables of the new flops
 scan hops                               5      one at the head of each run
-total                                   30
+D input of ``framer_active``            1      the register's pin moves to the mend's output
+the mend's source registers             4      ``pending_valid``, ``framer_on_pending``,
+                                               ``read_valid[2]`` and ``read_last[2]`` gain
+                                               a load each
+total                                   35
 ======================================= ====== ===========================================
 
 Where synthesis did not keep ``job_end`` as one net, the four nets that make
-it each gain a load instead. With the 177 new nets, about 200 nets are routed
+it each gain a load instead. With the 180 new nets, about 215 nets are routed
 again at each level (``nets_rerouted``). The ECO's goals are twice the
 estimates made before the Gray decode was counted, 170 cells and 200 nets: at
 most 340 cells added and 400 nets rerouted, and no cell moved.
 The new sinks on the clock leaves change the clock tree, so the 40 new flops
-stand as named exceptions in the ECO's frozen comparison. That comparison
-leaves out cells without signal pins, so the fill removed changes neither the
+stand as named exceptions in the ECO's frozen comparison. The mend's change
+at the D input of ``framer_active`` is a connection, which that comparison
+does not judge, so it takes no exception. The comparison also leaves out
+cells without signal pins, so the fill removed changes neither the
 placement nor the cell counts. It takes no exception, because an exception
 that matches no change fails the check. The hold and wire buffers are the
 least certain rows, and at eight rows the ring node stands in the south-east
