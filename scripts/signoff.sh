@@ -48,13 +48,29 @@ step views_check_bad make views-check-bad LEVEL="$level"
 step views_model_check make views-model-check LEVEL="$level"
 step views_model_check_bad make views-model-check-bad LEVEL="$level"
 
-# reports for the run record: worst paths and path classes, and the drop by layer
+# worst paths and path classes for the run record
 step timing_report make timing-report NUM_CORES=4 LEVEL="$level"
-step ir_layers make ir-layers NUM_CORES=4 LEVEL="$level" IR_POWER="build/signoff/$level/power/instances.tsv"
 
-# the drop with each memory BIST group under test, held to the tile's share
-step ir_bist make ir-bist NUM_CORES=4 LEVEL="$level"
+# the drop checks judge power at SS only, which the frozen level's sign-off does not give, so
+# they run on the ECO's database below, and here only on their bad inputs
 step ir_bist_bad make ir-bist-bad LEVEL="$level"
+
+# release 1.3: the completed-job count as an ECO on the database signed off above, its own
+# sign-off, and the project's checks again on the ECO's database
+eco_final=$build/eco/flow/results/asap7/spmv_tile/base/6_final.odb
+step eco make eco NUM_CORES=4 LEVEL="$level"
+step eco_signoff flock "$route_lock" signoff run "signoff/${level}_eco.toml" -D build="$build" -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_FLAGS:-}
+grep -E "^SIGNOFF" "$log/eco_signoff.log" || echo "signoff: no verdict line for the ECO"
+step eco_scan make eco-level-scan-check SCAN_DATABASE="$eco_final" LEVEL="$level"
+step eco_xprop make eco-level-xprop LEVEL="$level"
+step eco_floorplan make eco-level-flow-check-final LEVEL="$level"
+step eco_clocks make eco-level-clock-check LEVEL="$level"
+step eco_handoff make -j1 eco-level-handoff LEVEL="$level"
+step eco_views_check make eco-level-views-check LEVEL="$level"
+step eco_views_model_check make eco-level-views-model-check LEVEL="$level"
+step eco_timing_report make eco-level-timing-report NUM_CORES=4 LEVEL="$level"
+step eco_ir_layers make eco-level-ir-layers NUM_CORES=4 LEVEL="$level" IR_POWER="build/signoff/${level}_eco/power/instances.tsv"
+step eco_ir_bist make eco-level-ir-bist NUM_CORES=4 LEVEL="$level"
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -26,6 +26,10 @@ names = [
 ]
 reason = "sum_data[255:192] carry rows 6 and 7, which are not built at ROWS = 6, and read as zero (interface, East port)"
 
+# power and drop at the corner where the targets hold
+[power]
+corner = "SS"
+
 [frozen]
 start = "$build/flow/results/asap7/spmv_tile/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

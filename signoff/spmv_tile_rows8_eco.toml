@@ -11,6 +11,10 @@ synth = "$build/eco/synth/results/asap7/spmv_tile/base/1_2_yosys.v"
 odb = "$build/eco/flow/results/asap7/spmv_tile/base/6_final.odb"
 gds = "$build/eco/flow/results/asap7/spmv_tile/base/6_final.gds"
 
+# power and drop at the corner where the targets hold
+[power]
+corner = "SS"
+
 [frozen]
 start = "$build/flow/results/asap7/spmv_tile/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

@@ -8,15 +8,27 @@ proc input { name } {
   return $::env($name)
 }
 
-# libraries at the typical corner
+# libraries at the slow corner, where the drop is judged
 set platform [input PLATFORM_DIR]
-set libs [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_*VT_TT_nldm_*.lib*]
+set libs [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_*VT_SS_nldm_*.lib*]
 if { [llength $libs] != 15 } {
-  utl::error FLW 932 "ir: [llength $libs] typical cell libraries found, 15 expected"
+  utl::error FLW 932 "ir: [llength $libs] slow cell libraries found, 15 expected"
 }
 foreach lib $libs {
   read_liberty $lib
 }
+
+# the supply must be the slow corner's, before the macros' typical views are read
+set supply $::env(IR_SUPPLY)
+set libraries [sta::liberty_library_iterator]
+while { [$libraries has_next] } {
+  set library [$libraries next]
+  set volts [[$library default_operating_conditions] voltage]
+  if { abs($volts - $supply) > 1e-3 } {
+    utl::error FLW 941 [format "ir: supply %s V, but %s is at %.2f V" $supply [$library name] $volts]
+  }
+}
+
 read_db [input IR_DB]
 set block [ord::get_db_block]
 foreach master [[ord::get_db] getLibs] {
@@ -30,7 +42,6 @@ foreach master [[ord::get_db] getLibs] {
 # resistances of the flow's own drop analysis
 source $platform/setRC.tcl
 source [file join [file dirname [info script]] final_pre.tcl]
-set supply $::env(IR_SUPPLY)
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 
