@@ -15,6 +15,12 @@ if { [file exists $reroute_file] } {
   puts "eco: routed again for access: $reroute"
 }
 
+# minutes since the start, for the log
+set started [clock seconds]
+proc note_time { step } {
+  puts [format "eco: %s after %.1f minutes" $step [expr { ([clock seconds] - $::started) / 60.0 }]]
+}
+
 # frozen database, both corners
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -99,6 +105,17 @@ proc register { name } {
   dict get $::registers $name
 }
 
+# a register that synthesis may have named after the port that it drives
+proc register_named { names } {
+  foreach name $names {
+    if { [dict exists $::registers $name] } {
+      puts "eco: [lindex $names 0] is $name"
+      return [dict get $::registers $name]
+    }
+  }
+  error "eco: no register [join $names { or }] in the frozen database"
+}
+
 proc pin_net { inst pin } {
   set net [[$inst findITerm $pin] getNet]
   if { $net eq "NULL" } {
@@ -143,12 +160,27 @@ set port_nets [dict create \
 for { set bit 0 } { $bit < 3 } { incr bit } {
   dict set port_nets byte_count_n\[$bit\] [pin_net [register u_ring_node.byte_count\[$bit\]] QN]
 }
+set rewired [dict create]
 for { set bit 0 } { $bit < 8 } { incr bit } {
   dict set port_nets hop_count_n\[$bit\] [pin_net [register u_ring_node.hop_count\[$bit\]] QN]
   dict set port_nets address_n\[$bit\] [pin_net [register u_ring_node.address\[$bit\]] QN]
-  set reply_register($bit) [register u_ring_node.out_data\[[expr { 24 + $bit }]\]]
-  dict set port_nets reply_low\[$bit\] [pin_net $reply_register($bit) D]
+  set reply_register [register u_ring_node.out_data\[[expr { 24 + $bit }]\]]
+  dict set port_nets reply_low\[$bit\] [pin_net $reply_register D]
+  dict set rewired reply_low_next\[$bit\] $reply_register
 }
+
+# the framer's mend: framer_active takes its D input back through the patch, which clears it
+# when the pending job's last beat is framed in the cycle of its promotion
+set framer_active [register u_core.u_vector_scratchpad.framer_active]
+set framer_on_pending [register_named {u_core.u_vector_scratchpad.framer_on_pending
+  u_core.u_vector_scratchpad.block_formed_pending}]
+dict set port_nets pending_valid_n [pin_net [register u_core.u_block_sequencer.pending_valid] QN]
+dict set port_nets framer_on_pending_n [pin_net $framer_on_pending QN]
+dict set port_nets beat_valid_n [pin_net [register u_core.u_vector_scratchpad.read_valid\[2\]] QN]
+dict set port_nets beat_last_n [pin_net [register u_core.u_vector_scratchpad.read_last\[2\]] QN]
+dict set port_nets framer_active_next [pin_net $framer_active D]
+dict set rewired framer_active_mended $framer_active
+puts "eco: [$framer_active getName]/D was on [[pin_net $framer_active D] getName]"
 
 # anchors: the count at the running slot, the ring side at the status synchronizers
 set counter_anchor [center $running_valid]
@@ -242,9 +274,11 @@ foreach {- master_name name connections} [regexp -all -inline \
       set net [$block findNet [database_name $net_name]]
       if { $net eq "NULL" } {
         set net [odb::dbNet_create $block [database_name $net_name]]
-        if { [regexp {^reply_low_next\[([0-9])\]$} $net_name -> bit] } {
-          [$reply_register($bit) findITerm D] disconnect
-          [$reply_register($bit) findITerm D] connect $net
+        if { [dict exists $rewired $net_name] } {
+          set flop [dict get $rewired $net_name]
+          [$flop findITerm D] disconnect
+          [$flop findITerm D] connect $net
+          dict unset rewired $net_name
         }
       }
     }
@@ -252,45 +286,222 @@ foreach {- master_name name connections} [regexp -all -inline \
   }
 }
 puts "eco: [llength $new_cells] cells from the patch, [llength $new_flops] of them flops"
+if { [dict size $rewired] } {
+  error "eco: the patch drives no [join [dict keys $rewired] {, }]"
+}
 
-# flops at their anchors, gates at the mean of their neighbours, a few passes so that gates
-# between new cells settle too. On a frozen net a gate's input counts only the driver, since
-# such nets can reach far
+# targets: flops at their anchors, gates at the mean of their neighbours, a few passes so that
+# gates between new cells settle too. On a frozen net a gate's input counts only the driver,
+# since such nets can reach far
 array unset position
 foreach inst $new_cells {
   set position($inst) [expr { [string match u_core.* [$inst getName]] ? $counter_anchor : $ring_anchor }]
 }
-for { set pass 0 } { $pass < 20 } { incr pass } {
-  foreach inst $new_cells {
-    if { $inst in $new_flops } {
-      continue
-    }
-    set points {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net eq "NULL" || [$net isSpecial] } {
+proc settle_gates {} {
+  global new_cells new_flops frozen_pins position
+  for { set pass 0 } { $pass < 20 } { incr pass } {
+    foreach inst $new_cells {
+      if { $inst in $new_flops || [$inst getPlacementStatus] ne "NONE" } {
         continue
       }
-      set driver_only [expr { [$iterm isInputSignal] && [dict exists $frozen_pins [$net getName]] }]
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if { $neighbour eq $inst || ($driver_only && ![$other isOutputSignal]) } {
+      set points {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net eq "NULL" || [$net isSpecial] } {
           continue
         }
-        lappend points [expr { [info exists position($neighbour)] ? $position($neighbour) : [center $neighbour] }]
+        set driver_only [expr { [$iterm isInputSignal] && [dict exists $frozen_pins [$net getName]] }]
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if { $neighbour eq $inst || ($driver_only && ![$other isOutputSignal]) } {
+            continue
+          }
+          lappend points [expr { [info exists position($neighbour)] && [$neighbour getPlacementStatus] eq "NONE"
+                                 ? $position($neighbour) : [center $neighbour] }]
+        }
       }
-    }
-    if { [llength $points] } {
-      set position($inst) [mean $points]
+      if { [llength $points] } {
+        set position($inst) [mean $points]
+      }
     }
   }
 }
-foreach inst $new_cells {
-  $inst setLocation {*}$position($inst)
-  $inst setPlacementStatus PLACED
+settle_gates
+
+# free runs of sites in each row segment, with every cell but fill and every hard blockage in
+# place, and the cell area and row area of each bin of 8 by 8 row heights
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set row_base [tcl::mathfunc::min {*}[lmap row [$block getRows] { [$row getBBox] yMin }]]
+set column_base [tcl::mathfunc::min {*}[lmap row [$block getRows] { [$row getBBox] xMin }]]
+set bin_size [expr { 8 * $row_height }]
+array unset segments
+array unset row_segments
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set index [llength [array names segments]]
+  set segments($index) [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+  lappend row_segments([expr { ([$box yMin] - $row_base) / $row_height }]) $index
 }
 
-# legalization with every cell of the given set held, except a resized one
+array unset taken
+proc take { xlo ylo xhi yhi } {
+  global row_base row_height row_segments segments taken
+  set first [expr { max(0, ($ylo - $row_base) / $row_height) }]
+  set last [expr { ($yhi - $row_base + $row_height - 1) / $row_height - 1 }]
+  for { set row $first } { $row <= $last } { incr row } {
+    if { ![info exists row_segments($row)] } {
+      continue
+    }
+    foreach index $row_segments($row) {
+      lassign $segments($index) - x0 x1
+      if { $xhi > $x0 && $xlo < $x1 } {
+        lappend taken($index) [list [expr { max($xlo, $x0) }] [expr { min($xhi, $x1) }]]
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if { [is_fill $inst] || [$inst getPlacementStatus] eq "NONE" } {
+    continue
+  }
+  set box [$inst getBBox]
+  take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+foreach blockage [$block getBlockages] {
+  if { ![$blockage isSoft] } {
+    set box [$blockage getBBox]
+    take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+array unset free_runs
+array unset bin_area
+array unset bin_used
+proc add_to_bins { name xlo xhi y } {
+  global bin_size column_base row_base row_height
+  upvar #0 $name bins
+  set row [expr { ($y - $row_base) / $bin_size }]
+  for { set column [expr { ($xlo - $column_base) / $bin_size }] } { $column * $bin_size + $column_base < $xhi } { incr column } {
+    set left [expr { max($xlo, $column * $bin_size + $column_base) }]
+    set right [expr { min($xhi, ($column + 1) * $bin_size + $column_base) }]
+    set key $column,$row
+    set bins($key) [expr { ([info exists bins($key)] ? $bins($key) : 0) + double($right - $left) * $row_height }]
+  }
+}
+foreach index [array names segments] {
+  lassign $segments($index) y x0 x1
+  add_to_bins bin_area $x0 $x1 $y
+  set cursor $x0
+  set free_runs($index) {}
+  if { ![info exists taken($index)] } {
+    set taken($index) {}
+  }
+  foreach interval [lsort -integer -index 0 $taken($index)] {
+    lassign $interval xlo xhi
+    add_to_bins bin_used $xlo $xhi $y
+    if { $xlo > $cursor } {
+      lappend free_runs($index) [list $cursor $xlo]
+    }
+    set cursor [expr { max($cursor, $xhi) }]
+  }
+  if { $x1 > $cursor } {
+    lappend free_runs($index) [list $cursor $x1]
+  }
+  set free_runs($index) [lmap run $free_runs($index) {
+    lassign $run xlo xhi
+    list [expr { $x0 + ($xlo - $x0 + $site_width - 1) / $site_width * $site_width }] \
+      [expr { $x0 + ($xhi - $x0) / $site_width * $site_width }]
+  }]
+}
+
+# each new cell, flops first, goes into the free run nearest its target that leaves it two free
+# sites on either side, in a bin whose cells then cover at most 70% of its rows. Packed into the
+# nearest free sites, as in run 26, the patch formed one dense cluster, and its detailed route
+# took two iterations of 35 and 45 minutes
+set padding [expr { 2 * $site_width }]
+set density_limit 0.70
+proc place_new { inst } {
+  global position row_base row_height row_segments segments free_runs bin_area bin_used bin_size
+  global column_base padding density_limit site_width
+  lassign $position($inst) target_x target_y
+  set width [[$inst getMaster] getWidth]
+  set target_row [expr { ($target_y - $row_base) / $row_height }]
+  set best {}
+  set best_cost inf
+  for { set reach 40 } { $reach <= 2000 && $best eq {} } { set reach [expr { 2 * $reach }] } {
+    for { set row [expr { $target_row - $reach }] } { $row <= $target_row + $reach } { incr row } {
+      if { ![info exists row_segments($row)] } {
+        continue
+      }
+      foreach index $row_segments($row) {
+        lassign $segments($index) y x0
+        set rise [expr { abs($y + $row_height / 2 - $target_y) }]
+        if { $rise >= $best_cost } {
+          continue
+        }
+        set position_in_run 0
+        foreach run $free_runs($index) {
+          lassign $run xlo xhi
+          set low [expr { $xlo + $padding }]
+          set high [expr { $xhi - $padding - $width }]
+          if { $high >= $low } {
+            set x [expr { $x0 + round(double($target_x - $width / 2 - $x0) / $site_width) * $site_width }]
+            set x [expr { min(max($x, $low), $high) }]
+            set cost [expr { abs($x + $width / 2 - $target_x) + $rise }]
+            set key [expr { ($x + $width / 2 - $column_base) / $bin_size }],[expr { ($y - $row_base) / $bin_size }]
+            set used [expr { ([info exists bin_used($key)] ? $bin_used($key) : 0) + double($width) * $row_height }]
+            if { $cost < $best_cost && $used <= $density_limit * $bin_area($key) } {
+              set best [list $index $position_in_run $x $key $used]
+              set best_cost $cost
+            }
+          }
+          incr position_in_run
+        }
+      }
+    }
+  }
+  if { $best eq {} } {
+    error "eco: no free run for [$inst getName]"
+  }
+  lassign $best index position_in_run x key used
+  lassign $segments($index) y - - orient
+  lassign [lindex $free_runs($index) $position_in_run] xlo xhi
+  set pieces {}
+  if { $x - $padding > $xlo } {
+    lappend pieces [list $xlo [expr { $x - $padding }]]
+  }
+  if { $xhi > $x + $width + $padding } {
+    lappend pieces [list [expr { $x + $width + $padding }] $xhi]
+  }
+  set free_runs($index) [lreplace $free_runs($index) $position_in_run $position_in_run {*}$pieces]
+  set bin_used($key) $used
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $best_cost
+}
+
+set distances [lmap flop $new_flops { place_new $flop }]
+settle_gates
+foreach inst $new_cells {
+  if { $inst ni $new_flops } {
+    lappend distances [place_new $inst]
+  }
+}
+set bins [lsort -unique [lmap inst $new_cells {
+  lassign [center $inst] x y
+  string cat [expr { ($x - $column_base) / $bin_size }],[expr { ($y - $row_base) / $bin_size }]
+}]]
+puts [format "eco: %d new cells in %d bins of %.2f um, at most %.0f%% full, %.1f um from their targets on average, %.1f um at most" \
+  [llength $new_cells] [llength $bins] [expr { double($bin_size) / [$block getDbUnitsPerMicron] }] \
+  [expr { 100 * [tcl::mathfunc::max {*}[lmap key $bins { expr { $bin_used($key) / $bin_area($key) } }]] }] \
+  [expr { double([::tcl::mathop::+ {*}$distances]) / [llength $distances] / [$block getDbUnitsPerMicron] }] \
+  [expr { double([tcl::mathfunc::max {*}$distances]) / [$block getDbUnitsPerMicron] }]]
+
+# legalization with every cell of the given set held, except a resized one, and the others
+# padded as above
 proc legalize { places } {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -299,6 +510,8 @@ proc legalize { places } {
          && [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
       lappend held $inst
+    } elseif { ![dict exists $::frozen_places $name] && ![is_fill $inst] } {
+      dpl::set_padding_inst $inst 2 2
     }
   }
   detailed_placement
@@ -307,7 +520,16 @@ proc legalize { places } {
   }
   check_placement -verbose
 }
+set placed [lmap inst $new_cells { list [$inst getLocation] [$inst getOrient] }]
 legalize $frozen_places
+set shifted 0
+foreach inst $new_cells place $placed {
+  if { [list [$inst getLocation] [$inst getOrient]] ne $place } {
+    incr shifted
+  }
+}
+puts "eco: legalization moved $shifted of them"
+note_time "placement done"
 
 # flops by clock root
 set clock_roots [dict create \
@@ -322,12 +544,24 @@ dict for {name inst} $registers {
   }
 }
 
-# each new flop on the clock leaf and scan enable branch of the nearest flop of its domain
+# each new flop on the clock leaf of the nearest flop of its domain among the leaves that have
+# taken fewer than four new flops, and on the scan enable branch of the nearest flop. Seventeen
+# new sinks on one ring leaf delayed it by 19 ps at the fast corner, and hold into its old
+# flops then failed
+set leaf_added [dict create]
 set all_flops [dict values $registers]
 foreach flop $new_flops {
   set clock [expr { [string match u_core.* [$flop getName]] ? "clk" : "ring_clk" }]
-  set neighbour [nearest [center $flop] [dict get $domain_flops $clock]]
-  [$flop findITerm CLK] connect [pin_net $neighbour CLK]
+  set open_flops {}
+  foreach inst [dict get $domain_flops $clock] {
+    set leaf [pin_net $inst CLK]
+    if { ![dict exists $leaf_added $leaf] || [dict get $leaf_added $leaf] < 4 } {
+      lappend open_flops $inst
+    }
+  }
+  set leaf [pin_net [nearest [center $flop] $open_flops] CLK]
+  dict incr leaf_added $leaf
+  [$flop findITerm CLK] connect $leaf
   [$flop findITerm SE] connect [pin_net [nearest [center $flop] $all_flops] SE]
   dict set registers [regsub {\$_[A-Z0-9_]+_$} [string map {\\ {}} [$flop getName]] {}] $flop
   puts "eco: [$flop getName] on [[pin_net $flop CLK] getName]"
@@ -702,6 +936,7 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
   }
 
   global_route -end_incremental
+  note_time "round $round: global route done"
 
   # the router can stop on a pin of an untouched net whose access the new cells took away
   # (DRT-1231). That net joins the nets to route and the ECO starts again from the frozen
@@ -712,6 +947,7 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
     detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
   } message]
   set output [utl::teeStringEnd]
+  note_time "round $round: detailed route done"
   if { $stopped } {
     if { ![regexp {DRT-1231} $message] || ![regexp {Pin (\S+) does not have access point} $output -> pin] } {
       error "eco: detailed routing stopped: $message"
@@ -740,6 +976,7 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
   set design $eco_dir/round_$round.odb
   write_db $design
   set failures [check_modes $design round_$round]
+  note_time "round $round: mode checks done"
   if { $failures == 0 } {
     break
   }

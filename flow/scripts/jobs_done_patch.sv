@@ -14,7 +14,14 @@ module jobs_done_patch (
   input  logic [7:0] hop_count_n,
   input  logic [7:0] address_n,
   input  logic [7:0] reply_low,
-  output logic [7:0] reply_low_next
+  output logic [7:0] reply_low_next,
+
+  input  logic       pending_valid_n,
+  input  logic       framer_on_pending_n,
+  input  logic       beat_valid_n,
+  input  logic       beat_last_n,
+  input  logic       framer_active_next,
+  output logic       framer_active_mended
 );
 
   logic       job_end;
@@ -22,6 +29,7 @@ module jobs_done_patch (
   logic [7:0] jobs_done;
   logic       packet_done;
   logic       read_jobs_done;
+  logic       last_beat_at_promote;
 
   // the running slot empties exactly at a job end. In reset this may read
   // high, but the count is cleared then
@@ -50,5 +58,12 @@ module jobs_done_patch (
 
   // 0x0B read zero before, so the count is ORed into the reply's low byte
   assign reply_low_next = reply_low | (read_jobs_done ? jobs_done : 8'h00);
+
+  // the framer register of release 1.2 keeps framer_active when the pending
+  // job's last beat is framed in the cycle of its promotion, so that job never
+  // ends. In that cycle the register's next value is cleared here instead
+  assign last_beat_at_promote = !pending_valid_n && running_valid_n && !framer_on_pending_n
+                             && !beat_valid_n && !beat_last_n;
+  assign framer_active_mended = framer_active_next && !last_beat_at_promote;
 
 endmodule
