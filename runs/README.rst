@@ -36,8 +36,11 @@ Run                        Commit  Stage        WNS (ps) TNS (ps)  Hold     Over
 24 release 1.2 clean, 8    56d2d10 ECO stage    .        .         .        0         killed      .
 25 release 1.2 clean, 6    56d2d10 own steps    +50.5    0         +7.7     0         0 (deck)    27,970 die (56.1%)
 26 ECO, 6 rows, on run 25  1b5c897 ECO route    .        .         .        .         0 (router)  .
+27 frozen rebuild, 6 and 8 c2590c2 final (6)    +50.5    0         +7.7     0         0 (router)  27,970 die (56.1%)
+28 ECO, 6 rows, on run 27  294fd2b ECO route    +52.2    0         -1.6     .         0 (router)  .
 ========================== ======= ============ ======== ========= ======== ========= =========== =====================
 
 Overflow is the share of overflowed tiles in global placement's congestion
 estimate, or global route's from run 05 on. From run 07 on, slack and hold are
-the sign-off command's, with extracted parasitics. Area is the design area that the flow reports, macros included.
+the sign-off command's, with extracted parasitics, except in runs 27 and 28,
+which give the ECO scripts' own mode checks, since sign-off did not run on them. Area is the design area that the flow reports, macros included.

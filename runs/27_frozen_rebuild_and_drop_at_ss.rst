@@ -1,0 +1,74 @@
+Frozen databases rebuilt, and the drop at SS
+============================================
+
+Run 27 rebuilt both levels' frozen routed databases from the scripts of
+release 1.2, for the layout ECO of release 1.3 to start from. It ran
+``make finish NUM_CORES=8`` for each level from an empty build folder in a
+clean checkout of ``c2590c2``, whose flow inputs are those of ``56d2d10``,
+both levels side by side under the route lock from 22:13 UTC.
+
+At six rows the flow reached the ECO stage after 1 h 50 min, which had to
+wait for the eight-row detailed route to release the route lock. The waiting
+make was stopped and started again with a lock of its own, since the
+six-row ECO stage routes nothing in release 1.2. It found every mode clean
+and left the database alone::
+
+    eco: pass shift fast: setup 872.7 ps, hold 7.7 ps, slew 0, capacitance 0, fanout 0
+    eco: no violation in any mode; 5_route.odb is left unchanged
+
+The final GDS, SPEF and netlist equal runs 20 and 25 byte for byte
+(``589fc807``, ``16d1ab48`` and ``f4a05620``, the first eight digits of
+their SHA-256).
+
+At eight rows the detailed route took 1 h 11 min at eight threads and
+26.5 GB, and ended with no violation. The make was then stopped while it
+waited for the route lock ahead of its ECO stage, to let the six-row ECO
+(run 28) route first. So the eight-row ``6_final.odb`` does not exist yet.
+
+Drop at SS
+----------
+
+The drop checks of ``9bc66df`` convert power to current at 0.63 V and take
+sign-off's power at SS. Sign-off's ``power`` and ``ir`` checks ran at SS on
+the six-row ``6_final.odb`` with a scratch configuration that differs from
+``signoff/spmv_tile_eco.toml`` only in its files, then ``ir-bist`` on the
+same database::
+
+    PASS  power        4 of 4 items passed, 356 s
+    PASS  ir           2 of 2 items passed, 578 s
+    figures: power_mw=83.766, ir_drop_pct=1.119, ir_drop_mv=7.052
+
+    case        net   pin mV  macro mV
+    functional  VDD     6.87      6.68
+    functional  VSS     7.02      7.02
+    group0      VSS    10.24     10.24
+    group1      VDD    10.01     10.01
+    group1      VSS    10.47     10.47
+    group2      VDD     7.67      7.67
+    ir-bist: worst 10.47 mV (group1 VSS), limit 10.50 mV
+
+============================== ================= =================
+Six rows, worst rail           0.70 V, typical   0.63 V, SS
+============================== ================= =================
+Workload power                 88.35 mW          83.77 mW
+Drop at the workload (``ir``)  7.09 mV (1.01%)   7.05 mV (1.12%)
+BIST group 1, VSS              9.43 mV           10.47 mV
+============================== ================= =================
+
+The typical column is run 25's. Cell power falls at SS, but the 2.5 mW
+counted for each macro and the macros' March C- power, which their typical
+views give, draw a ninth more current at 0.63 V, so the drop under BIST rises
+by 1.04 mV and meets the tile's 10.5 mV by 0.03 mV. These figures come from
+release 1.2's database, which stands in for the ECO's: the ECO adds about 200
+cells and leaves the grid alone.
+
+The same measurement at eight rows was tried on ``5_3_fillcell.odb`` and
+failed, because 303 buffers of that stage have no supply connection until the
+final stage joins them::
+
+    ERROR ir           0 of 1 items passed, 370 s
+            error run: the current of load_slew16742, load_slew16743, load_slew16744 and 300 more cannot be counted, since their supply pins are on no supply net
+    figures: power_mw=101.59
+
+Not run: the eight-row drop at SS, the eight-row ECO stage and final stage,
+and any sign-off of these databases.

@@ -30,26 +30,32 @@ them.
 from one clean run: run 25 built the level from a clean checkout of that
 commit with an empty build folder, by `make signoff` with
 `SIGNOFF_FLAGS=--release` and `NUM_CORES=8`, and gave SIGNOFF PASS with 30
-checks, `rebuilt` and `record` included, and 16 of 16 own steps. It rebuilt
-run 20's database and views byte for byte. At eight rows the clean run is
-still outstanding. Run 24, started beside run 25, was killed by the kernel
-for want of memory in its ECO stage, while run 25's sign-off ran its timing
-sessions. The eight-row figures below are therefore still run 19's (flow at
-`ebb84ea`, sign-off repeated at `19c58f3` in the same build folder), whose
-views agree with flat sign-off only once the model check counts each budget
-from sign-off's own register. The power grid keeps the static drop with any
-memory BIST group under test within the tile's 10.5 mV: 9.43 mV at six rows
-and 9.15 mV at eight rows, where release 1.1's grid reached 12.29 mV. The
-run records are *Release 1.2, power grid for memory BIST* (runs 19 and 20)
-and *Release 1.2 from one clean checkout* (runs 24 and 25).
+checks, `rebuilt` and `record` included, and 16 of 16 own steps. Run 27
+rebuilt the six-row database at `c2590c2` to the same GDS, SPEF and netlist
+checksums. At eight rows the clean run of `56d2d10` is still outstanding
+(run 24 was killed for want of memory), so the eight-row figures below are
+run 19's (flow at `ebb84ea`, sign-off at `19c58f3`).
 
-Release 1.3, the completed-job count (`JOBS_DONE`) as a functional ECO on
-release 1.2, is in progress. Its RTL and bench patches pass the bench on the
-patched copy at both levels, in CI as well, with every mutant caught (30 of
-30 and 20 of 20 control at both levels, coverage 99.9% of lines and 99.7% of
-branches, from sign-off's coverage and mutants on the copy at `1b5c897`),
-and each of its two new assertions is seen to fail on a bad copy.
-Its layout ECO has not yet been signed off at either level (Open).
+A release 1.2 tile has two faults that release 1.3 mends:
+
+- A queued job whose last vector beat is framed in the cycle in which it
+  moves to the running slot never ends. `STATUS` stays `BUSY`, and every
+  later `START` is refused until a core reset (design review E9). It is met
+  when the running job's last total leaves a fixed number of cycles after
+  the queued job's last vector beat, and after a stream that runs long with
+  a short job queued behind it.
+- Its static drop was held at the typical corner, 10.5 mV of 0.70 V, not at
+  SS. At SS, 0.63 V, the same six-row database drops 10.47 mV with BIST
+  group 1 under test (run 27), within the tile's share of 10.5 mV of the
+  18.9 mV that the requirements allow.
+
+Release 1.3, the completed-job count (`JOBS_DONE`) and the framer mend as a
+functional ECO on release 1.2, is in progress. Its RTL and bench patches pass
+the bench on the patched copy at both levels, with every mutant caught (30
+of 30 and 20 of 20 control), coverage of 99.88% of lines and 99.73% of
+branches and a block every 16 cycles. The new test of queued jobs fails on
+a copy without the mend at both levels (`make eco-framer-bad`). Its layout
+ECO and sign-off are described under Open.
 
 ![Final layout, eight rows](runs/spmv_tile_rows8_final.png)
 
@@ -61,8 +67,10 @@ and the four running-sum macros on the east. Run 20's is `runs/final.png`.
 ## Targets and results
 
 The six-row figures are from run 25 (release 1.2, a clean checkout of
-`56d2d10`), equal to run 20's to the last digit. The eight-row figures are
-from run 19 (flow at `ebb84ea`, sign-off at `19c58f3`).
+`56d2d10`), equal to run 20's to the last digit, except the drop at SS,
+which is from run 27 on the same database (rebuilt at `c2590c2` to the same
+checksums), measured with the drop checks of `9bc66df`. The eight-row figures
+are from run 19 (flow at `ebb84ea`, sign-off at `19c58f3`).
 
 | Target | Specification | `spmv_tile_rows8`, run 19 | `spmv_tile`, run 25 |
 |---|---|---|---|
@@ -74,8 +82,10 @@ from run 19 (flow at `ebb84ea`, sign-off at `19c58f3`).
 | Outline | 1.3 : 1 from 53% of the first scan-inserted netlist | die 210.432 x 162.810 um (34,260.4 um2), 56.0% after the flow | die 190.08 x 147.15 um (27,970.3 um2), 56.1% |
 | Cells | at most 120,000 at eight rows, 100,000 at six | 69,766 | 57,658 |
 | Signal layers | M1 to M7, every third M7 track free | 1,096 tracks blocked, none used | 990 blocked, none used |
-| Static IR drop at the workload | the tile's 1.5% of the 3%, with 2.5 mW a macro | 1.08% (7.58 mV) at 106.98 mW | 1.01% (7.09 mV) at 88.35 mW |
-| Static IR drop, each BIST group under test | the tile's 10.5 mV on each rail | 9.15 mV (group 1, VSS) | 9.43 mV (group 1, VSS) |
+| Static IR drop at the workload, typical corner (release 1.2's own bar) | 1.5% of 0.70 V, with 2.5 mW a macro | 1.08% (7.58 mV) at 106.98 mW | 1.01% (7.09 mV) at 88.35 mW |
+| Static IR drop, each BIST group under test, typical corner (release 1.2's own bar) | 10.5 mV of 0.70 V on each rail | 9.15 mV (group 1, VSS) | 9.43 mV (group 1, VSS) |
+| Static IR drop at SS, 0.63 V, at the workload | 3% (18.9 mV), of which the tile's share is 10.5 mV | not yet measured | 1.12% (7.05 mV) at 83.77 mW (run 27) |
+| Static IR drop at SS, 0.63 V, each BIST group under test | the tile's 10.5 mV on each rail | not yet measured | 10.47 mV (group 1, VSS, run 27) |
 | DRC, LVS | no violation | 0, pass | 0, pass |
 | Coverage and mutants | the bench's bars | 99.9% lines, 99.7% branches, 29 of 30 mutants | the same |
 | Sign-off in every mode | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `rebuilt` and `record` included, with `--release`; 14 of 16 own steps, the two view model steps failing at `19c58f3` (run 24 was to repeat it at `56d2d10`) | SIGNOFF PASS, 30 checks, `rebuilt` and `record` included, with `--release`; 16 of 16 own steps |
@@ -88,7 +98,7 @@ floorplan and scan targets, the scan shift through all 16 chains, the
 four-state reset check, the clock tree budgets, the ECO stage, and GDS and
 SPEF that rebuild to the same checksums. Closed as well, at six rows and, by run 19, at eight: timing in all four
 modes at SS, TT and FF, power and IR drop at the workload and under each
-BIST group (design review D1), DRC, LVS, routing, the hand-off views with
+BIST group at the typical corner (design review D1), DRC, LVS, routing, the hand-off views with
 the checks that read them as chip integration would, and the clock skew
 that abutted tiles may take (*Integration of the spmv_tile*). At six rows
 every port's slack from the Liberty views lies within 0.12 ps of flat
@@ -97,19 +107,38 @@ that is more than 0.5 ps off.
 
 Open:
 
-- Release 1.2 at eight rows has not yet had its clean run from `56d2d10`.
-  Run 24 was killed in its ECO stage when its detailed route (28 GB) and
-  run 25's sign-off timing sessions together ran out of the machine's
-  48 GB. Run 22 had reached the view model check of that run before an
-  earlier session ended, and its logs were lost with the machine. The model
-  check with sign-off's registers passed there (largest differences +0.001,
-  -0.111 and -0.112 ps), but no eight-row run of this commit has finished,
-  so at eight rows the views' agreement within 0.5 ps is not yet shown by a
-  run whose record stands.
-- Release 1.3 (the completed-job count): the layout ECO (`make eco`) and
-  its sign-off configurations have not passed at either level, `make
-  signoff` does not yet run them, and the eight-row ECO needs the frozen
-  eight-row database first.
+- Release 1.3 is not yet built. At six rows the layout ECO (run 28, on run
+  27's database) added 185 cells in its first round, moved none and routed
+  253 nets, but hold then missed by up to 1.6 ps at FF on two frozen ring
+  status synchronizers. The ECO's new flops hang on ring clock leaf 3, whose
+  net the router drew again, and the clock pin of those synchronizers saw
+  52 ps of slew where the frozen database gives 12 ps. The run was stopped
+  in its second round. The ECO's database, GDS, views and the ECO
+  configuration's sign-off (`frozen`, `goals`, `crossings` and equivalence
+  with the patched RTL among its checks) do not exist yet, and the ECO
+  configurations have no `[[rebuilt]]` entries for views. The first round's
+  detailed route took 69 minutes at four threads, over the whole die.
+- At eight rows the frozen database was rebuilt through detailed routing
+  (run 27) and stopped before its ECO stage, so the eight-row ECO, the
+  eight-row drop at SS and the eight-row clean run of release 1.2 are all
+  still to run. Run 24 was killed in its ECO stage when its detailed route
+  (28 GB) and run 25's sign-off together ran out of the machine's 48 GB.
+  The model check of the eight-row views with sign-off's registers passed
+  in run 22 (largest differences +0.001, -0.111 and -0.112 ps), whose logs
+  were lost with the machine, so at eight rows the views' agreement within
+  0.5 ps is not yet shown by a run whose record stands.
+- `make signoff` now runs the ECO, its sign-off and the own checks on the
+  ECO's database, and the drop checks only there. These steps have not run
+  end to end.
+- The tile's share of the drop at SS (10.5 mV) leaves the chip grid 8.4 mV
+  at up to 161 mA a rail (*Integration of the spmv_tile*, Power). No chip
+  grid has been drawn to that budget, and the six-row tile meets its share
+  by 0.03 mV. The macros' March C- power in that figure is the typical
+  view's.
+- At the rated clocks a write to `CONTROL` or a job register in the packet
+  right after a request can be refused when the request's two crossings
+  take more than 0.36 ns together (*Interface of the spmv_tile*,
+  Requests). The crossings' routed delays have not been measured.
 - The SDC files name one reference register for both corners, so read with
   the hand-off netlist their hold budgets can differ from sign-off's by up
   to 1.86 ps (eight rows, `shift` and `capture` at FF). A chip that times
@@ -154,9 +183,10 @@ second into `build/spmv_tile_rows8/`.
 | `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow, one stage at a time, each saving its database, and a stage reruns only when its inputs' content changes. `route` ends with the ECO stage, which repairs the routed database only where a mode misses a limit |
 | `make signoff` | the whole flow to GDS, the hand-off views, the whole sign-off (`SIGNOFF_FLAGS=--release` for the release bars), the project's own checks, the view and timing-model checks, and the timing and drop reports |
 | `make clock-check`, `make handoff`, `make views-check`, `make views-model-check`, `make views-hold-budget RUN=N` | clock skew and insertion at both corners, the hand-off views, the views read as chip integration would, the views against flat sign-off, and the skew that abutted tiles may take |
-| `make timing-report`, `make ir-layers`, `make ir-bist` | worst paths of each mode and path class, the drop of each rail by layer, and the drop with each BIST group under test on the routed database with sign-off's power, held to 10.5 mV (`make ir-bist-bad` must see it fail on release 1.1's grid) |
+| `make timing-report`, `make ir-layers`, `make ir-bist` | worst paths of each mode and path class, the drop of each rail by layer at SS, and the drop with each BIST group under test on the routed database with sign-off's power at SS, held to 10.5 mV (`make ir-bist-bad` must see it fail on release 1.1's grid and refuse a power table of the typical corner) |
 | `make cases` | the bench's stimulus and expected results from the reference model, for both levels |
-| `make eco-source`, `make eco-gray-bad`, `make eco-spacing-bad` | the sources of the completed-job count ECO, a copy with `eco/*.patch` applied in the level's build folder, and the bench on that copy with a binary count or a tighter job-end spacing, which must fail on its assertion |
+| `make eco-source`, `make eco-gray-bad`, `make eco-spacing-bad`, `make eco-framer-bad` | the sources of release 1.3, a copy with `eco/*.patch` applied in the level's build folder, and the bench on that copy with a binary count, a tighter job-end spacing or the framer of release 1.2, which must fail |
+| `make eco` | the layout ECO of release 1.3 on the level's frozen routed database, to GDS, SPEF and views in `build/eco/` |
 
 The documents are in `doc/`: the specification, the interface, the
 integration notes, the design review table and the release notes. Run
