@@ -1220,20 +1220,23 @@ sequencer reset                         1      the branch nearest the count gain
                                                clear
 address register ``packet[2]``          8      one load each for the decode
 read-data bits 7..0                     8      cut by the OR, loads moved to its output
-clock leaves                            4      one of ``clk`` for the count, about three
-                                               of the ring tree for the ring-side flops
+clock leaves                            13     at most four new flops on a leaf: about
+                                               four of ``clk`` for the count, nine of the
+                                               ring tree for the ring-side flops
 ``scan_en`` branches                    3      scan enables of the new flops
 scan hops                               5      one at the head of each run
 D input of ``framer_active``            1      the register's pin moves to the mend's output
 the mend's source registers             4      ``pending_valid``, ``framer_on_pending``,
                                                ``read_valid[2]`` and ``read_last[2]`` gain
                                                a load each
-total                                   35
+total                                   44
 ======================================= ====== ===========================================
 
 Where synthesis did not keep ``job_end`` as one net, the four nets that make
-it each gain a load instead. With the 180 new nets, about 215 nets are routed
-again at each level (``nets_rerouted``). The ECO's goals are twice the
+it each gain a load instead. With the 180 new nets, about 225 nets lose their
+wires at each level. The router also reroutes neighbouring nets to clear its
+violations, and ``nets_rerouted`` counts those too, so it can exceed the
+estimate. The ECO's goals are twice the
 estimates made before the Gray decode was counted, 170 cells and 200 nets: at
 most 340 cells added and 400 nets rerouted, and no cell moved.
 The new sinks on the clock leaves change the clock tree, so the 40 new flops

@@ -784,6 +784,9 @@ proc check_modes { design label } {
           set figure($side) $slack
         } elseif { [regexp {^path (max|min) (\S+) (.+)$} $line -> side slack pin] } {
           lappend paths [list $side $slack $pin]
+          if { $side eq "min" } {
+            lappend ::hold_misses $pin
+          }
         } elseif { [regexp {^(slew|capacitance|fanout) (\d+)$} $line -> kind count] } {
           set figure($kind) $count
         } else {
@@ -822,6 +825,7 @@ proc check_modes { design label } {
 # rounds: the first repairs with the changed nets estimated from placement and the rest as
 # the frozen database was extracted, a later one on the parasitics extracted after routing
 array unset rerouted
+set hold_misses {}
 set parasitics placement
 set round_places $frozen_places
 set round_pins $frozen_pins
@@ -836,15 +840,28 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
   # repair on the changed nets alone, both corners, in the flow's constraints (test_mode and
   # scan_en free). A frozen cell on a changed net stays open, since the resizer stops with
   # RSZ-3009 when the only load that it would buffer is held, and any resizing of one fails
-  # the round below
+  # the round below. A frozen endpoint that missed hold in an earlier round, behind a clock leaf
+  # that took new sinks, has its data net opened too, so that the repair can delay it
   array unset changed
+  array unset released
+  foreach pin [lsort -unique $hold_misses] {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name term
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if { $inst ne "NULL" && [dict exists $frozen_places [$inst getName]] && [[$inst findITerm $term] getNet] ne "NULL" } {
+      set released([[[$inst findITerm $term] getNet] getName]) 1
+    }
+  }
+  if { [array size released] } {
+    puts "eco: round $round: data nets open to the repair for hold: [lsort [array names released]]"
+  }
   set held {}
   foreach net [$block getNets] {
     if { [$net isSpecial] } {
       continue
     }
     set name [$net getName]
-    if { ![dict exists $frozen_pins $name] || [pin_names $net] ne [dict get $frozen_pins $name] } {
+    if { ![dict exists $frozen_pins $name] || [pin_names $net] ne [dict get $frozen_pins $name]
+         || [info exists released($name)] } {
       set changed($name) 1
     } elseif { ![$net isDoNotTouch] } {
       $net setDoNotTouch 1
