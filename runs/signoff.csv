@@ -17,6 +17,24 @@ spmv_tile,setup_slack_ns,0.0505
 spmv_tile,synth_cells,50477
 spmv_tile,timed_endpoints,88989
 spmv_tile,wire_length_um,283222
+spmv_tile_eco,bench_bist_cycles,5237
+spmv_tile_eco,bench_block_interval_cycles,16
+spmv_tile_eco,bench_cycles,2283
+spmv_tile_eco,bench_steady_from_ns,629.5
+spmv_tile_eco,bench_steady_to_ns,1865.7
+spmv_tile_eco,cell_area_um2,8110.69
+spmv_tile_eco,core_area_um2,26524.4
+spmv_tile_eco,die_area_um2,27970.3
+spmv_tile_eco,excepted_endpoints,688
+spmv_tile_eco,exceptions,24
+spmv_tile_eco,hold_slack_ns,0.007256
+spmv_tile_eco,max_delays_ns,0.909
+spmv_tile_eco,period_ns,0.909
+spmv_tile_eco,power_mw,83.8012
+spmv_tile_eco,setup_slack_ns,0.051309
+spmv_tile_eco,synth_cells,51191
+spmv_tile_eco,timed_endpoints,89349
+spmv_tile_eco,wire_length_um,285141
 spmv_tile_rows8,bench_bist_cycles,5237
 spmv_tile_rows8,bench_block_interval_cycles,16
 spmv_tile_rows8,bench_cycles,2217
