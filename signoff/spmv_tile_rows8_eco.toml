@@ -11,6 +11,95 @@ synth = "$build/eco/synth/results/asap7/spmv_tile/base/1_2_yosys.v"
 odb = "$build/eco/flow/results/asap7/spmv_tile/base/6_final.odb"
 gds = "$build/eco/flow/results/asap7/spmv_tile/base/6_final.gds"
 
+# release 1.3 hand-off views, as committed and as the ECO build wrote them
+[[rebuilt]]
+committed = "views/eco/spmv_tile_rows8/spmv_tile.lef"
+built = "$build/eco/handoff/spmv_tile.lef"
+
+[[rebuilt]]
+committed = "views/eco/spmv_tile_rows8/spmv_tile.pins.csv"
+built = "$build/eco/handoff/spmv_tile.pins.csv"
+
+[[rebuilt]]
+committed = "views/eco/spmv_tile_rows8/spmv_tile.func.sdc"
+built = "$build/eco/handoff/spmv_tile.func.sdc"
+
+[[rebuilt]]
+committed = "views/eco/spmv_tile_rows8/spmv_tile.shift.sdc"
+built = "$build/eco/handoff/spmv_tile.shift.sdc"
+
+[[rebuilt]]
+committed = "views/eco/spmv_tile_rows8/spmv_tile.bist.sdc"
+built = "$build/eco/handoff/spmv_tile.bist.sdc"
+
+[[rebuilt]]
+committed = "views/eco/spmv_tile_rows8/spmv_tile.capture.sdc"
+built = "$build/eco/handoff/spmv_tile.capture.sdc"
+
+[[rebuilt]]
+committed = "views/eco/spmv_tile_rows8/spmv_tile.func.slow.lib"
+built = "$build/eco/handoff/spmv_tile.func.slow.lib"
+
+[[rebuilt]]
+committed = "views/eco/spmv_tile_rows8/spmv_tile.func.fast.lib"
+built = "$build/eco/handoff/spmv_tile.func.fast.lib"
+
+[[rebuilt]]
+committed = "views/eco/spmv_tile_rows8/spmv_tile.shift.slow.lib"
+built = "$build/eco/handoff/spmv_tile.shift.slow.lib"
+
+[[rebuilt]]
+committed = "views/eco/spmv_tile_rows8/spmv_tile.shift.fast.lib"
+built = "$build/eco/handoff/spmv_tile.shift.fast.lib"
+
+[[rebuilt]]
+committed = "views/eco/spmv_tile_rows8/spmv_tile.bist.slow.lib"
+built = "$build/eco/handoff/spmv_tile.bist.slow.lib"
+
+[[rebuilt]]
+committed = "views/eco/spmv_tile_rows8/spmv_tile.bist.fast.lib"
+built = "$build/eco/handoff/spmv_tile.bist.fast.lib"
+
+[[rebuilt]]
+committed = "views/eco/spmv_tile_rows8/spmv_tile.capture.slow.lib"
+built = "$build/eco/handoff/spmv_tile.capture.slow.lib"
+
+[[rebuilt]]
+committed = "views/eco/spmv_tile_rows8/spmv_tile.capture.fast.lib"
+built = "$build/eco/handoff/spmv_tile.capture.fast.lib"
+
+[[rebuilt]]
+committed = "views/eco/spmv_tile_rows8/spmv_tile.func.slow.early.lib"
+built = "$build/eco/handoff/spmv_tile.func.slow.early.lib"
+
+[[rebuilt]]
+committed = "views/eco/spmv_tile_rows8/spmv_tile.func.fast.early.lib"
+built = "$build/eco/handoff/spmv_tile.func.fast.early.lib"
+
+[[rebuilt]]
+committed = "views/eco/spmv_tile_rows8/spmv_tile.shift.slow.early.lib"
+built = "$build/eco/handoff/spmv_tile.shift.slow.early.lib"
+
+[[rebuilt]]
+committed = "views/eco/spmv_tile_rows8/spmv_tile.shift.fast.early.lib"
+built = "$build/eco/handoff/spmv_tile.shift.fast.early.lib"
+
+[[rebuilt]]
+committed = "views/eco/spmv_tile_rows8/spmv_tile.bist.slow.early.lib"
+built = "$build/eco/handoff/spmv_tile.bist.slow.early.lib"
+
+[[rebuilt]]
+committed = "views/eco/spmv_tile_rows8/spmv_tile.bist.fast.early.lib"
+built = "$build/eco/handoff/spmv_tile.bist.fast.early.lib"
+
+[[rebuilt]]
+committed = "views/eco/spmv_tile_rows8/spmv_tile.capture.slow.early.lib"
+built = "$build/eco/handoff/spmv_tile.capture.slow.early.lib"
+
+[[rebuilt]]
+committed = "views/eco/spmv_tile_rows8/spmv_tile.capture.fast.early.lib"
+built = "$build/eco/handoff/spmv_tile.capture.fast.early.lib"
+
 # power and drop at the corner where the targets hold
 [power]
 corner = "SS"
