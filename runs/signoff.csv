@@ -53,3 +53,21 @@ spmv_tile_rows8,setup_slack_ns,0.025304
 spmv_tile_rows8,synth_cells,60866
 spmv_tile_rows8,timed_endpoints,106064
 spmv_tile_rows8,wire_length_um,358666
+spmv_tile_rows8_eco,bench_bist_cycles,5237
+spmv_tile_rows8_eco,bench_block_interval_cycles,16
+spmv_tile_rows8_eco,bench_cycles,2283
+spmv_tile_rows8_eco,bench_steady_from_ns,631.3
+spmv_tile_rows8_eco,bench_steady_to_ns,1867.5
+spmv_tile_rows8_eco,cell_area_um2,9764.58
+spmv_tile_rows8_eco,core_area_um2,32659.1
+spmv_tile_rows8_eco,die_area_um2,34260.4
+spmv_tile_rows8_eco,excepted_endpoints,660
+spmv_tile_rows8_eco,exceptions,24
+spmv_tile_rows8_eco,hold_slack_ns,0.006485
+spmv_tile_rows8_eco,max_delays_ns,0.909
+spmv_tile_rows8_eco,period_ns,0.909
+spmv_tile_rows8_eco,power_mw,101.624
+spmv_tile_rows8_eco,setup_slack_ns,0.02516
+spmv_tile_rows8_eco,synth_cells,61211
+spmv_tile_rows8_eco,timed_endpoints,106424
+spmv_tile_rows8_eco,wire_length_um,360638
