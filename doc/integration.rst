@@ -26,7 +26,15 @@ Hand-off views
 ``build/handoff`` (``make handoff LEVEL=spmv_tile_rows8``: into
 ``build/spmv_tile_rows8/handoff``). The text views are also committed under
 ``views/`` and ``views/spmv_tile_rows8/``, and sign-off holds each committed
-file equal to the one just built. The layout, the netlist and the parasitics
+file equal to the one just built. Release 1.3's views come from the ECO's
+database: ``make eco`` writes them into ``build/eco/handoff`` (eight rows:
+``build/spmv_tile_rows8/eco/handoff``), and they are committed under
+``views/eco/`` and ``views/eco/spmv_tile_rows8/``, which the ECO sign-off
+configurations hold equal in the same way. A chip that takes release 1.3
+takes these. The pin tables are the same files as release 1.2's at both
+levels, and so is the six-row LEF; the eight-row LEF gains three M7
+obstruction rectangles, for wires that the ECO's router drew on M7 (off the
+reserved tracks, which the floorplan check holds). The layout, the netlist and the parasitics
 are built only, and ``spmv_tile.sha256`` gives the checksums of every view for
 the release record. The GDS and the SPEF carry no build date, so a rebuild of
 the same database gives the same checksums.

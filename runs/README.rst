@@ -38,9 +38,11 @@ Run                        Commit  Stage        WNS (ps) TNS (ps)  Hold     Over
 26 ECO, 6 rows, on run 25  1b5c897 ECO route    .        .         .        .         0 (router)  .
 27 frozen rebuild, 6 and 8 c2590c2 final (6)    +50.5    0         +7.7     0         0 (router)  27,970 die (56.1%)
 28 ECO, 6 rows, on run 27  294fd2b ECO route    +52.2    0         -1.6     .         0 (router)  .
+29 ECO, 6 rows, release   6601d5b ECO final    +51.3    0         +7.3     .         0 (deck)    27,970 die (56.2%)
+30 ECO, 8 rows, release   6601d5b ECO final    +25.2    0         +6.5     .         0 (deck)    34,260 die (56.1%)
 ========================== ======= ============ ======== ========= ======== ========= =========== =====================
 
 Overflow is the share of overflowed tiles in global placement's congestion
 estimate, or global route's from run 05 on. From run 07 on, slack and hold are
 the sign-off command's, with extracted parasitics, except in runs 27 and 28,
-which give the ECO scripts' own mode checks, since sign-off did not run on them. Area is the design area that the flow reports, macros included.
+which give the ECO scripts' own mode checks, since sign-off did not run on them. In runs 29 and 30 the commit is that of the ECO scripts, and the figures are the ECO sign-off's (``8a2e6b8`` and ``a895f2a``); the ECO's global route of the changed nets reports no overflow figure in its log, so the column is empty, and their utilization is the floorplan check's on the ECO database. Area is the design area that the flow reports, macros included.
