@@ -1,6 +1,118 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is a functional ECO on release 1.2. It adds the completed-job
+count ``JOBS_DONE`` and mends the queued job that never ended (design review
+E9): a job whose last vector beat is framed in the cycle in which it moves
+to the running slot now ends. The RTL is release 1.2's with the patches in
+``eco/``, which ``make eco-source`` applies to a copy in the level's build
+folder. ``make eco`` maps the patch onto release 1.2's routed database,
+places the new cells on free sites, hangs the new flops on existing clock
+leaves, routes the changed nets again and writes the GDS, SPEF and views.
+The static drop is now held at SS, 0.63 V: the tile's share is 10.5 mV of
+the 18.9 mV that the requirements allow (*Integration of the spmv_tile*,
+Power).
+
+Release 1.3 is commit ``1eb37a1``. The ECO builds are run 29 (six rows) and
+run 30 (eight rows), on the release 1.2 databases that run 27 rebuilt, with
+the ECO scripts and patches of ``6601d5b``, which are the same at
+``1eb37a1``. Their sign-offs ran at ``8a2e6b8`` and ``a895f2a``, each
+SIGNOFF PASS with 30 checks, and again with the release bars at ``1eb37a1``,
+each SIGNOFF PASS with 31 checks, ``record`` included; all ten own steps on
+each ECO database passed (*Release 1.3 ECO at six rows* and *at eight rows*
+among the run records).
+Release 1.3 has not been built by one ``make signoff`` from a clean checkout.
+
+================================ ==================== ====================
+Figure                           Six rows, run 29     Eight rows, run 30
+================================ ==================== ====================
+Setup slack at SS                +51.3 ps             +25.2 ps
+Hold slack at FF                 +7.3 ps              +6.5 ps
+Power at the workload, SS        83.80 mW             101.62 mW
+Drop at the workload, SS         7.05 mV (1.12%)      7.13 mV (1.13%)
+Worst drop under BIST, SS        10.47 mV (group 1)   10.15 mV (group 1)
+Cells added, moved               186, 0               186, 0
+Nets rerouted                    377                  381
+================================ ==================== ====================
+
+The LEF and pin table of the six-row views, and the pin table of the
+eight-row ones, are release 1.2's files; the eight-row LEF gains three M7
+obstruction rectangles for the ECO's wires. The text views are committed
+under ``views/eco/`` and ``views/eco/spmv_tile_rows8/``.
+
+The checksums of the six-row views of run 29 (``build/eco/handoff/spmv_tile.sha256``):
+
+================================ ================================================================
+View                             SHA-256
+================================ ================================================================
+spmv_tile.gds                    fc6124c1d96cf027aac416c9b761f5018c97b5937a61d2721b3094b759289dfd
+spmv_tile.v                      fb84d6a7cc7ba7bc8be75bf3bcb14a8d4ad67cae78444ad6dd3c3b816716b14a
+spmv_tile.spef                   a79c9bc20565af57c68fd6469a36d83654cb59c27a8b31a5c3b672ec3bc77853
+spmv_tile.lef                    739eefc253729fa30d28d4a8b51acd5c262f9dfdb2c5df08b452856d024cc66e
+spmv_tile.pins.csv               35116609c332ccf1dea592ccbba33efa1810c4ea062103f4a3057d816671f93f
+spmv_tile.func.sdc               cb63f9ffd80725a62c84ee0d211b4d3b86f6676d41c5e4375c62ee25c90edb5e
+spmv_tile.func.slow.lib          4d3c82e9b991717e4ad95c8924dd51376b54ee794eabfa97c3fc75c75a4db4a2
+spmv_tile.func.slow.early.lib    2aa46a0b975b51f6a143918accdbac68d42fb0bd0ce9d4c6ebeddda3cf6b7973
+spmv_tile.func.fast.lib          dd5751752cf587a294843bd2271262ed8013d2d9d6d52cb55c74941814418958
+spmv_tile.func.fast.early.lib    2b7fbfe8eaf595cbcbb3b01760ca2e8f2d4d42342eb105625d19acb265471c30
+spmv_tile.shift.sdc              544650c7cbbdf6abf3fe145b64a597e4c2aea900827d6950962f796faa2a739e
+spmv_tile.shift.slow.lib         f952938156e793c6b689b9a80b8cf7e321d15c64fbb5c41e28e6b8016587b64f
+spmv_tile.shift.slow.early.lib   641fb90b230dff5b07abb37b5e245a6be15effb01fd13e27ff107b98d2441978
+spmv_tile.shift.fast.lib         f5409f5a6bc93ffe29491fc5a9570bf81a80f43c54b863028d9926504f522a4b
+spmv_tile.shift.fast.early.lib   be5acb8b37c749905963ca3fda188d6c275a18e90dc854e664d30fd3508adb02
+spmv_tile.bist.sdc               2e3944660751265108df50362f94d18e4ee580c3d9b9442b367e1c6e58bf834b
+spmv_tile.bist.slow.lib          b69f91021ee1e1c2e0197ec6f819b7fa34e11343727dde7fccaf1c1aca536962
+spmv_tile.bist.slow.early.lib    ed4add44710a49904b832e7606b58f627a709f3ba44da042918df3af9ea88024
+spmv_tile.bist.fast.lib          32e391e1b7af32eeca91f0e730c258ee1ce31690e57cd72e195e9e9a8782cd2c
+spmv_tile.bist.fast.early.lib    0564b2a4ea4c3eadde8e2035dcf278c049ed6a7f4c422af5cd2c31cd7fc9baf2
+spmv_tile.capture.sdc            fb516ac3e789b0b855942975fb1324f3373aac7a56defaea95d2e61279a3f5b8
+spmv_tile.capture.slow.lib       750648ba54c04f621db4354e740d6b3cc5553753a051c1b412368164587c0b5f
+spmv_tile.capture.slow.early.lib eedbc7ed0733e2123ddb14409b3e1abfca278c794619a8b7fc9978ecaae73155
+spmv_tile.capture.fast.lib       3db53f209e428bfc7135cec0feebb414957bd4ab1d8b068dcbf87f7b780d5d88
+spmv_tile.capture.fast.early.lib 06e52ab428ab97316c1daf646d843a3e30ad7259a8e5ee80773335f10adfdbf4
+================================ ================================================================
+
+The checksums of the eight-row views of run 30 (``build/spmv_tile_rows8/eco/handoff/spmv_tile.sha256``):
+
+================================ ================================================================
+View                             SHA-256
+================================ ================================================================
+spmv_tile.gds                    61910a09315029654a188656e5cf2a9a10116c660c6fe37b05779752c3b1ee98
+spmv_tile.v                      41d5fdd581862ec384ee55a9f501089cc10f6c791c6baad580fbe6ef4e85e3cf
+spmv_tile.spef                   2aaac4921735bb0f3dc92414e5402f02ea4c60193a85f4087a822bf1c799dc2e
+spmv_tile.lef                    50987eae57b154ab8c760fda8472360c80b22a5c71fb1e8e9b3ca5a582130465
+spmv_tile.pins.csv               2c634363bdaa86a7bac0cf2ee7c4e3261979ba784e5725e084074292331bdaf4
+spmv_tile.func.sdc               197de4e87500682117ac774643fd33e33594711502a7f02128c80689b5f5d1d6
+spmv_tile.func.slow.lib          7a387188adeb2c24af460a42420b85869b75f31a82a09fae7367d756cfbb1381
+spmv_tile.func.slow.early.lib    74f17301b7b8cd4d6975f1a3bffab7ba3c21dd78c9fe86bbabcb56906c716fe6
+spmv_tile.func.fast.lib          b5b26eca9e2781bd325d40bebb1302cc67c11cbcd8c221d8b5979a7025b029e3
+spmv_tile.func.fast.early.lib    07f67e454271d9625a543e7a5df6593e083f3123d21fc705d9daaeb3776fa362
+spmv_tile.shift.sdc              c1f176857c62f95fbcf0b655a3d1691f787db08a01385d10c59fec19c631e3df
+spmv_tile.shift.slow.lib         5bc9a411683c141598d77eedfec2a96c2a4330139402d0cb4d4aa4a928f9a1ca
+spmv_tile.shift.slow.early.lib   778a2a60402634664ab5cd36f9b3d46a48f4f164d7fd6f9949968f7888f43b3c
+spmv_tile.shift.fast.lib         39172f1f2953b139182c3bbc9a4507b07db6172e57b18a0f31c266732c4a68ff
+spmv_tile.shift.fast.early.lib   96848c4c00881f948fafb0e477ac70340682e929a0eb64b505ad60830fe4ecc0
+spmv_tile.bist.sdc               8a7e1029f36b3e2750db33beeb5b57ac0001ea8d4cb1f2112971bd0b3f08f4fd
+spmv_tile.bist.slow.lib          b2197890202d03b7e73979a14be66ccb2492baa2d5f26f3b0e21229f74847626
+spmv_tile.bist.slow.early.lib    bcb55078f903f16dcf566c32fee432857825d8d77310a01d8a15bb33b7a0929d
+spmv_tile.bist.fast.lib          ee1d23cb0c43c4fb594ddfc46c6b1d38b73ce414f9b8e6242ad6e323bbcacf3f
+spmv_tile.bist.fast.early.lib    7e71ceb313dcdbddbfc1a331737fdd0bfc9ed74a2b62fb2d4d94b5f7028c384f
+spmv_tile.capture.sdc            65a47f8c9a22da98a85b4d8d58d09affbc1dd3386807f1a2e3a3badc34af1c1c
+spmv_tile.capture.slow.lib       6bf5ec3f126aeaf62be8e7d29e652deb58b014f494091faeaffb2bad98fd8efe
+spmv_tile.capture.slow.early.lib bc4f628e64ac9df41e5ecb6e67d515d307f91c12eb7e545894a14bdd893ba522
+spmv_tile.capture.fast.lib       1d6d9f6aa965e91d5a7978210258d01547d8ca5bb20fbd76ca9533fa30a268ce
+spmv_tile.capture.fast.early.lib 5138be27d0f9bd1a3a5c8227ff4fef77123b1858df62becf946b2dc7aa3dc207
+================================ ================================================================
+
+Open items of release 1.3: it has not been built by one ``make signoff``
+from a clean checkout, and the eight-row clean run of release 1.2 is still
+to run. At SS the six-row tile meets its 10.5 mV share of the drop by
+0.03 mV with BIST group 1 under test, and no chip grid has been drawn to the
+8.4 mV left to it. The rest are release 1.2's.
+
 Release 1.2
 -----------
 

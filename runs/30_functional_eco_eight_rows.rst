@@ -96,6 +96,14 @@ Block interval                   16 cycles
 Mutants killed                   100%, control 100%
 ================================ ==========================
 
+The same configuration ran again with the release bars, ``--release`` in
+place of ``--record`` and its own output folder, at ``1eb37a1`` (where the
+configuration is the same as at ``a895f2a``) from 16:20 to 17:25 UTC. It
+compared the 18 figures with ``runs/signoff.csv`` and gave::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS spmv_tile_rows8_eco: 31 passed; not applicable: antenna, levels, faults
+
 The worst setup path runs from the accumulator's operation register into
 its total register, and the worst hold path from the ring bridge's toggle
 synchronizer into the ring registers' guard counter; neither path holds an

@@ -11,30 +11,34 @@ is set by the design's own define `SPMV_ROWS`:
 
 | Level | `ROWS` | Macros | Die | Releases |
 |---|---|---|---|---|
-| `spmv_tile_rows8` | 8 | 24 (16 weight, 4 vector, 4 running-sum) | 210.432 x 162.810 um | 1.1, 1.2 |
-| `spmv_tile` | 6 | 19 (12 weight, 4 vector, 3 running-sum) | 190.08 x 147.15 um | 1.0, 1.1, 1.2 |
+| `spmv_tile_rows8` | 8 | 24 (16 weight, 4 vector, 4 running-sum) | 210.432 x 162.810 um | 1.1, 1.2, 1.3 |
+| `spmv_tile` | 6 | 19 (12 weight, 4 vector, 3 running-sum) | 190.08 x 147.15 um | 1.0, 1.1, 1.2, 1.3 |
 
 | Release | Commit | Runs | What it brought |
 |---|---|---|---|
+| 1.3 | `1eb37a1` | 29 (six rows), 30 (eight rows): the layout ECO on release 1.2's databases, with the scripts of `6601d5b` (the same at `1eb37a1`); signed off at `8a2e6b8` and `a895f2a`, and with the release bars at `1eb37a1` | the completed-job count `JOBS_DONE`, the mend of the queued job that never ended, the static drop held at SS, 0.63 V, and CI placing both levels |
 | 1.2 | `56d2d10` | 25 (six rows), from a clean checkout of `56d2d10`; 19 (eight rows), flow at `ebb84ea` | a power grid for memory BIST, the drop under BIST as an own step, timing views within 0.12 ps of flat sign-off at six rows |
 | 1.1 | `c5a7b48` | 17, 18 | the eight-row level, the ECO stage, early views and hold budgets |
 | 1.0 | `8bdc8ba` | 15 | the six-row tile |
 
-Each release builds at its own commit with `make signoff`, and run 18
-rebuilt release 1.0 byte for byte from release 1.1's commit. At those
+Releases 1.0 to 1.2 build at their own commits with `make signoff`, and run
+18 rebuilt release 1.0 byte for byte from release 1.1's commit. At those
 commits the sign-off command now fails `lock` alone, because the
 specification's limits for `spmv_tile_rows8` gained the die-area goal after
-them.
+them. Release 1.3 is a functional ECO: its RTL is release 1.2's with the
+patches in `eco/`, and its layout is release 1.2's routed database with 186
+cells added, none moved, and the changed nets routed again.
 
-**Status.** Release 1.2 is commit `56d2d10`. At six rows it is signed off
-from one clean run: run 25 built the level from a clean checkout of that
-commit with an empty build folder, by `make signoff` with
-`SIGNOFF_FLAGS=--release` and `NUM_CORES=8`, and gave SIGNOFF PASS with 30
-checks, `rebuilt` and `record` included, and 16 of 16 own steps. Run 27
-rebuilt the six-row database at `c2590c2` to the same GDS, SPEF and netlist
-checksums. At eight rows the clean run of `56d2d10` is still outstanding
-(run 24 was killed for want of memory), so the eight-row figures below are
-run 19's (flow at `ebb84ea`, sign-off at `19c58f3`).
+**Status.** Release 1.3 is commit `1eb37a1`, and both levels are signed
+off. Run 29 (six rows) and run 30 (eight rows) ran `make eco` on the frozen
+release 1.2 databases that run 27 rebuilt (the six-row one to run 25's
+checksums, the eight-row one to run 19's). The ECO sign-off of each gave
+SIGNOFF PASS with 30 checks, `rebuilt` and `frozen` among them
+(`signoff/spmv_tile_eco.toml` and `signoff/spmv_tile_rows8_eco.toml`, with
+`--record`), and SIGNOFF PASS with 31 checks when run again with the release bars (`--release`, at `1eb37a1`, where `record` compared its figures with `runs/signoff.csv`). Every own step that the ECO's database
+takes passed at both levels (ten of ten: scan, four-state reset, floorplan, clocks, hand-off, the two view checks, the timing report and the two drop checks). Release 1.3 was not built by one
+`make signoff` from a clean checkout: its steps ran one by one on the
+databases of run 27, and that whole run is open (below).
 
 A release 1.2 tile has two faults that release 1.3 mends:
 
@@ -43,98 +47,92 @@ A release 1.2 tile has two faults that release 1.3 mends:
   later `START` is refused until a core reset (design review E9). It is met
   when the running job's last total leaves a fixed number of cycles after
   the queued job's last vector beat, and after a stream that runs long with
-  a short job queued behind it.
+  a short job queued behind it. Release 1.3's bench sweeps that spacing from
+  -4 to +32 edges at both levels, and fails on a copy without the mend
+  (`make eco-framer-bad`).
 - Its static drop was held at the typical corner, 10.5 mV of 0.70 V, not at
-  SS. At SS, 0.63 V, the same six-row database drops 10.47 mV with BIST
-  group 1 under test (run 27), within the tile's share of 10.5 mV of the
-  18.9 mV that the requirements allow.
+  SS. Release 1.3 holds it at SS, 0.63 V: the tile's share is 10.5 mV of the
+  18.9 mV that the requirements allow, and the chip grid's 8.4 mV
+  (*Integration of the spmv_tile*, Power). Both levels meet the tile's share
+  at the workload and under every BIST group (table below). The release 1.2
+  databases, measured the same way, meet it too (run 27).
 
-Release 1.3, the completed-job count (`JOBS_DONE`) and the framer mend as a
-functional ECO on release 1.2, is in progress. Its RTL and bench patches pass
-the bench on the patched copy at both levels, with every mutant caught (30
-of 30 and 20 of 20 control), coverage of 99.88% of lines and 99.73% of
-branches and a block every 16 cycles. The new test of queued jobs fails on
-a copy without the mend at both levels (`make eco-framer-bad`). Its layout
-ECO and sign-off are described under Open.
+![Release 1.3 ECO, eight rows](runs/eco_eight_rows.png)
 
-![Final layout, eight rows](runs/spmv_tile_rows8_final.png)
-
-The picture is run 19's final database (`make pictures
-LEVEL=spmv_tile_rows8`): the weight pairs of rows 2 to 4 on the west, of rows
-0 and 1 and the four vector macros on the north, of rows 5 to 7 on the south,
-and the four running-sum macros on the east. Run 20's is `runs/final.png`.
+The picture is run 30's ECO database (`flow/scripts/eco_picture.py`), with
+the 186 cells that the ECO added in red, macros in blue: the weight pairs
+of rows 2 to 4 on the west, of rows 0 and 1 and the four vector macros on
+the north, of rows 5 to 7 on the south, and the four running-sum macros on
+the east. The six-row one is `runs/eco_six_rows.png`, and the release 1.2
+layouts are `runs/spmv_tile_rows8_final.png` and `runs/final.png`.
 
 ## Targets and results
 
-The six-row figures are from run 25 (release 1.2, a clean checkout of
-`56d2d10`), equal to run 20's to the last digit, except the drop at SS,
-which is from run 27 on the same database (rebuilt at `c2590c2` to the same
-checksums), measured with the drop checks of `9bc66df`. The eight-row figures
-are from run 19 (flow at `ebb84ea`, sign-off at `19c58f3`).
+The figures are release 1.3's: the sign-off of run 30 (eight rows, at
+`a895f2a`) and of run 29 (six rows, at `8a2e6b8`), and the own drop checks
+on the same databases (`make eco-level-ir-layers` and `eco-level-ir-bist`,
+with the sign-off's power at SS, at `8a2e6b8` for six rows and `a895f2a`
+for eight). Release 1.2's figures are in
+the release notes.
 
-| Target | Specification | `spmv_tile_rows8`, run 19 | `spmv_tile`, run 25 |
+| Target | Specification | `spmv_tile_rows8`, run 30 | `spmv_tile`, run 29 |
 |---|---|---|---|
 | Block interval, sustained workload | at most 16 cycles | 16.00 | 16.00 |
 | BIST from the ring, March C- on every macro | at most 20,000 cycles, at most 8 macros at once, every macro passes, each planted fault on its own bit | 5,237 cycles, 8 at once, 24 of 24 pass | 5,237 cycles, 7 at once, 19 of 19 pass |
-| Core clock at SS with OCV | 909 ps, 30 ps uncertainty | setup +25.3 ps | setup +50.5 ps |
-| Hold at FF | 10 ps uncertainty, 5 ps kept for the chip | +8.7 ps | +7.7 ps |
+| Core clock at SS with OCV | 909 ps, 30 ps uncertainty | setup +25.2 ps | setup +51.3 ps |
+| Hold at FF | 10 ps uncertainty, 5 ps kept for the chip | +6.5 ps | +7.3 ps |
 | Port budgets (west 410, north 455, east 365 ps, ring 2 ns) | in every mode | met | met |
-| Outline | 1.3 : 1 from 53% of the first scan-inserted netlist | die 210.432 x 162.810 um (34,260.4 um2), 56.0% after the flow | die 190.08 x 147.15 um (27,970.3 um2), 56.1% |
-| Cells | at most 120,000 at eight rows, 100,000 at six | 69,766 | 57,658 |
+| Outline | 1.3 : 1 from 53% of the first scan-inserted netlist | die 210.432 x 162.810 um (34,260.4 um2), as release 1.2 | die 190.08 x 147.15 um (27,970.3 um2), as release 1.2 |
+| Cells | at most 120,000 at eight rows, 100,000 at six | 56,832 by sign-off's count (buffers and ties aside) | 47,423 by the same count |
 | Signal layers | M1 to M7, every third M7 track free | 1,096 tracks blocked, none used | 990 blocked, none used |
-| Static IR drop at the workload, typical corner (release 1.2's own bar) | 1.5% of 0.70 V, with 2.5 mW a macro | 1.08% (7.58 mV) at 106.98 mW | 1.01% (7.09 mV) at 88.35 mW |
-| Static IR drop, each BIST group under test, typical corner (release 1.2's own bar) | 10.5 mV of 0.70 V on each rail | 9.15 mV (group 1, VSS) | 9.43 mV (group 1, VSS) |
-| Static IR drop at SS, 0.63 V, at the workload | 3% (18.9 mV), of which the tile's share is 10.5 mV | not yet measured | 1.12% (7.05 mV) at 83.77 mW (run 27) |
-| Static IR drop at SS, 0.63 V, each BIST group under test | the tile's 10.5 mV on each rail | not yet measured | 10.47 mV (group 1, VSS, run 27) |
+| ECO | at most 340 cells added, none moved, at most 400 nets rerouted | 186 added, 0 moved, 381 nets | 186 added, 0 moved, 377 nets |
+| Static IR drop at SS, 0.63 V, at the workload | 3% (18.9 mV), of which the tile's share is 10.5 mV | 1.13% (7.13 mV, VSS) at 101.62 mW | 1.12% (7.05 mV, VSS) at 83.80 mW |
+| Static IR drop at SS, 0.63 V, each BIST group under test | the tile's 10.5 mV on each rail | 10.15 mV (group 1, VSS) | 10.47 mV (group 1, VSS) |
 | DRC, LVS | no violation | 0, pass | 0, pass |
-| Coverage and mutants | the bench's bars | 99.9% lines, 99.7% branches, 29 of 30 mutants | the same |
-| Sign-off in every mode | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `rebuilt` and `record` included, with `--release`; 14 of 16 own steps, the two view model steps failing at `19c58f3` (run 24 was to repeat it at `56d2d10`) | SIGNOFF PASS, 30 checks, `rebuilt` and `record` included, with `--release`; 16 of 16 own steps |
+| Coverage and mutants | the bench's bars | 99.88% lines, 99.73% branches, 30 of 30 mutants, 20 of 20 control | the same |
+| Sign-off in every mode | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `rebuilt` included; with `--release`, 31 checks, `record` included; 10 of 10 own steps on the ECO database | SIGNOFF PASS, 30 checks, `rebuilt` included; with `--release`, 31 checks, `record` included; 10 of 10 own steps on the ECO database |
 
-Closed at both levels: the RTL and its bench (every run passes on the RTL and
-on the synthesized and final netlists, inputs driven after the clock edge,
-resets at their minimum, BIST from the ring with every macro passing and every
-planted fault reported), equivalence, crossings, electrical rules, the
-floorplan and scan targets, the scan shift through all 16 chains, the
-four-state reset check, the clock tree budgets, the ECO stage, and GDS and
-SPEF that rebuild to the same checksums. Closed as well, at six rows and, by run 19, at eight: timing in all four
-modes at SS, TT and FF, power and IR drop at the workload and under each
-BIST group at the typical corner (design review D1), DRC, LVS, routing, the hand-off views with
-the checks that read them as chip integration would, and the clock skew
-that abutted tiles may take (*Integration of the spmv_tile*). At six rows
-every port's slack from the Liberty views lies within 0.12 ps of flat
-sign-off in every mode and corner (run 25), and the check refuses a view
-that is more than 0.5 ps off.
+Closed at both levels, for release 1.3: the RTL and its bench on the
+patched copy (every run passes on the RTL and on the synthesized and final
+netlists, inputs driven after the clock edge, resets at their minimum, BIST
+from the ring with every macro passing and every planted fault reported, the
+queued-job sweep), equivalence with the patched RTL, crossings, electrical
+rules, the frozen database kept (no frozen cell moved, resized or removed,
+ports, pins and outline unchanged, the clock tree changed only at the new
+flops), the floorplan and scan targets, the scan shift through all 16
+chains, the four-state reset check, the clock tree budgets, timing in all
+four modes at SS, TT and FF, power and the static drop at SS at the
+workload and under each BIST group, DRC, LVS, routing, and the hand-off
+views with the checks that read them as chip integration would. At both
+levels every port's slack from the Liberty views lies within 0.121 ps of
+flat sign-off in every mode and corner (runs 29 and 30), and the check
+refuses a view that is more than 0.5 ps off. CI places both levels and runs
+the early sign-off and the floorplan and scan checks on each placed
+database; a dry run of `.ci/run` from a clean clone of `a895f2a` with an
+empty HOME passed its 20 steps in 55 minutes.
 
 Open:
 
-- Release 1.3 is not yet built. At six rows the layout ECO (run 28, on run
-  27's database) added 185 cells in its first round, moved none and routed
-  253 nets, but hold then missed by up to 1.6 ps at FF on two frozen ring
-  status synchronizers. The ECO's new flops hang on ring clock leaf 3, whose
-  net the router drew again, and the clock pin of those synchronizers saw
-  52 ps of slew where the frozen database gives 12 ps. The run was stopped
-  in its second round. The ECO's database, GDS, views and the ECO
-  configuration's sign-off (`frozen`, `goals`, `crossings` and equivalence
-  with the patched RTL among its checks) do not exist yet, and the ECO
-  configurations have no `[[rebuilt]]` entries for views. The first round's
-  detailed route took 69 minutes at four threads, over the whole die.
-- At eight rows the frozen database was rebuilt through detailed routing
-  (run 27) and stopped before its ECO stage, so the eight-row ECO, the
-  eight-row drop at SS and the eight-row clean run of release 1.2 are all
-  still to run. Run 24 was killed in its ECO stage when its detailed route
-  (28 GB) and run 25's sign-off together ran out of the machine's 48 GB.
-  The model check of the eight-row views with sign-off's registers passed
-  in run 22 (largest differences +0.001, -0.111 and -0.112 ps), whose logs
-  were lost with the machine, so at eight rows the views' agreement within
-  0.5 ps is not yet shown by a run whose record stands.
-- `make signoff` now runs the ECO, its sign-off and the own checks on the
-  ECO's database, and the drop checks only there. These steps have not run
-  end to end.
+- Release 1.3 has not been built by one `make signoff` from a clean
+  checkout. Its steps ran one by one: run 27 rebuilt the frozen databases,
+  runs 29 and 30 ran `make eco`, and the ECO sign-offs and own checks ran on
+  their databases. `make signoff` now runs the ECO, its sign-off and the own
+  checks on the ECO's database, and the drop checks only there; these steps
+  have not run end to end in one run.
+- The eight-row clean run of release 1.2 (`56d2d10`) is still to run: run 24
+  was killed in its ECO stage when its detailed route (28 GB) and run 25's
+  sign-off together ran out of the machine's 48 GB. Run 27 rebuilt the
+  eight-row database at `c2590c2` to run 19's checksums.
 - The tile's share of the drop at SS (10.5 mV) leaves the chip grid 8.4 mV
   at up to 161 mA a rail (*Integration of the spmv_tile*, Power). No chip
   grid has been drawn to that budget, and the six-row tile meets its share
-  by 0.03 mV. The macros' March C- power in that figure is the typical
-  view's.
+  by 0.03 mV (10.47 mV with BIST group 1 under test). The macros' March C-
+  power in that figure is the typical view's.
+- Two differences between ECO runs are not traced: run 28's first round
+  added 185 cells and run 29's 186 from the same patch (one hold buffer
+  more), and at eight rows hold is 2.2 ps lower than release 1.2's run 19
+  on a frozen scan hop into ring clock leaf 6, which took four new flops.
+  Both runs pass hold.
 - At the rated clocks a write to `CONTROL` or a job register in the packet
   right after a request can be refused when the request's two crossings
   take more than 0.36 ns together (*Interface of the spmv_tile*,
@@ -150,8 +148,7 @@ Open:
   alone, since the specification's limits changed after them.
 - Timing and power through the macros rest on the platform's abstract macro
   views, which have a typical corner only, so every figure through a macro is
-  an estimate. So is the drop under BIST (`runs/bist_drop`, assumptions),
-  which keeps every overstating assumption of release 1.1.
+  an estimate. So is the drop under BIST (`runs/bist_drop`, assumptions).
 - The kit has no LVS deck: sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device. Sign-off's DRC deck ran on a sample of
   the die's windows.
@@ -191,4 +188,5 @@ second into `build/spmv_tile_rows8/`.
 The documents are in `doc/`: the specification, the interface, the
 integration notes, the design review table and the release notes. Run
 records are in `runs/`, and the committed hand-off views in `views/` and
-`views/spmv_tile_rows8/`.
+`views/spmv_tile_rows8/` (release 1.2), and `views/eco/` and
+`views/eco/spmv_tile_rows8/` (release 1.3).
