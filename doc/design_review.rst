@@ -718,7 +718,7 @@ release 1.2's framer that release 1.3 mends.
        these goals, the register names of the changed RTL and the
        specification's figures.
      - crossings, frozen and goals checks of both ECO configurations
-     - configurations take the goals and names; their frozen, goals and crossings checks have not yet run on a routed ECO
+     - configurations take the goals and names; frozen, goals and crossings pass on the routed ECO at both levels (runs 29 and 30: 186 cells added, none moved, 377 and 381 nets rerouted)
    * - E8
      - The first RTL of the change returned the held count to the read mux as
        it stands, in Gray code, while the interface defines ``JOBS_DONE`` as
@@ -765,7 +765,8 @@ release 1.2's framer that release 1.3 mends.
        patched RTL
      - mended in the RTL patch and the layout ECO; the test passes on the
        patched copy at both levels and fails at a spacing of 17 edges on the
-       copy without the mend
+       copy without the mend; the ECO netlists of runs 29 and 30 pass
+       equivalence with the patched RTL and the bench at gate level
 
 .. list-table::
    :header-rows: 1
