@@ -109,9 +109,24 @@ its total register, and the worst hold path from the ring bridge's toggle
 synchronizer into the ring registers' guard counter; neither path holds an
 ECO cell. Release 1.2's eight-row run 19 signed off at +25.3 ps setup and
 +8.7 ps hold. The hold path is a scan hop (into the SI pin) whose capture
-flop hangs on ring clock leaf 6, one of the leaves that took four new flops
-(its leaf buffer drives 27 pins here). The path was not timed on the frozen
-database in this run, so the cause of the 2.2 ps loss is not traced.
+flop hangs on ring clock leaf 6, one of the leaves that took four new flops.
+The same path was then timed in ``shift`` at FF in one OpenROAD session
+each on the frozen and the ECO database, with the flow's own extraction of
+each (``6_final.spef``) and the fast Liberty::
+
+             net pins   leaf buffer slew  capture CLK slew  wire to CLK  hold slack
+    frozen          24           13.1 ps           13.3 ps      0.97 ps     11.96 ps
+    run 30          28           16.0 ps           21.8 ps      5.15 ps      6.49 ps
+
+The launch side is the same to 0.3 ps. The router drew leaf 6 again with
+its four new sinks, and the frozen capture flop now sits 5.15 ps of wire
+from the leaf buffer, so its clock comes 4.4 ps later, its slower clock
+slew raises the flop's hold time, and hold loses 5.5 ps on this path (the ECO database's figure equals sign-off's +6.485 ps). It
+is the mechanism of run 28's miss: hanging new flops on an existing leaf
+leaves that leaf's frozen sinks to the router, and the ECO script bounds
+neither the leaf's added wire nor its frozen sinks' hold before routing.
+Run 30 passes with 6.5 ps of hold slack at FF, counted after the 10 ps
+uncertainty.
 
 After the sign-off, the checks that read its reports ran on the same
 database at ``a895f2a``, each as

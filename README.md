@@ -128,11 +128,13 @@ Open:
   grid has been drawn to that budget, and the six-row tile meets its share
   by 0.03 mV (10.47 mV with BIST group 1 under test). The macros' March C-
   power in that figure is the typical view's.
-- Two differences between ECO runs are not traced: run 28's first round
-  added 185 cells and run 29's 186 from the same patch (one hold buffer
-  more), and at eight rows hold is 2.2 ps lower than release 1.2's run 19
-  on a frozen scan hop into ring clock leaf 6, which took four new flops.
-  Both runs pass hold.
+- The ECO hangs its new flops on existing clock leaves and leaves those
+  leaves' frozen sinks to the router, with no bound on the wire that a
+  rerouted leaf adds before them. In run 28 that cost a hold miss of
+  1.6 ps; in run 30 a frozen scan hop into ring clock leaf 6 lost 5.5 ps of
+  hold (11.96 ps on the frozen database, 6.49 ps after the ECO), and the
+  level passes with 6.5 ps. Why run 28's first round added 185 cells and run
+  29's 186 from the same patch (one hold buffer more) is not traced.
 - At the rated clocks a write to `CONTROL` or a job register in the packet
   right after a request can be refused when the request's two crossings
   take more than 0.36 ns together (*Interface of the spmv_tile*,
