@@ -108,8 +108,8 @@ levels every port's slack from the Liberty views lies within 0.121 ps of
 flat sign-off in every mode and corner (runs 29 and 30), and the check
 refuses a view that is more than 0.5 ps off. CI places both levels and runs
 the early sign-off and the floorplan and scan checks on each placed
-database; a dry run of `.ci/run` from a clean clone of `a895f2a` with an
-empty HOME passed its 20 steps in 55 minutes.
+database; dry runs of `.ci/run` from clean clones of `a895f2a` and
+`f92cf8b` with an empty HOME passed their 20 steps in 55 and 64 minutes.
 
 Open:
 
